@@ -1,0 +1,670 @@
+=============
+Saki-EFE plan
+=============
+
+Saki-EFE frames IPsec ESP tunnel packets for one 400G Ethernet port of a cellular security gateway
+SoC. The SoC carries two engines, one per port, and each serves 256 SAs. The block is one flat
+level, ``saki_efe``, built in ASAP7 at 1.0 GHz with about 50,000 instances and ten SRAM macros. It
+is closed in high mode, low mode and scan shift on one layout with full scan.
+
+Encapsulation runs west to east in the north half of the block, and decapsulation east to west in
+the south half. The fabric sits on the west edge and the crypto cluster abuts the east edge. What
+is seen at the ports and registers is specified in ``doc/interface.rst``, and these notes cover
+how the block is built.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``enc_ingress``
+     - encap gated
+     - ``fab_in`` port register, context allocation, payload buffer, pacing
+   * - ``hdr_builder``
+     - encap gated
+     - template read, lengths, checksum, SPI, sequence number and IV fill
+   * - ``seq_pipe``
+     - encap gated
+     - sequence-number read, increment and write with the same-SA bypass
+   * - ``byte_realigner`` (two)
+     - encap or decap gated
+     - shift and merge with a carried residual
+   * - ``trailer_add``
+     - encap gated
+     - pad, pad length, next header, ICV slot
+   * - ``dec_ingress``
+     - decap gated
+     - ``cry_in`` port register, context allocation
+   * - ``outer_parser``
+     - decap gated
+     - outer header, UDP 4500, SPI check, inner length, early exceptions
+   * - ``holdback``
+     - decap gated
+     - 64-segment buffer that keeps each packet's last segment until the trailer check and absorbs
+       ``fab_out`` backpressure
+   * - ``trailer_strip``
+     - decap gated
+     - trailer checks, code on the last segment
+   * - ``sa_store``
+     - always-on core
+     - template and context memories, SA-load commit
+   * - ``idle_ctrl``
+     - always-on core
+     - idle detection, root-gate enables, ingress open and drain
+   * - ``event_stats``
+     - always-on core
+     - counters, snapshot, interrupt causes
+   * - ``ahb_regs``
+     - ``clk_fab``
+     - AHB-Lite slave, registers, SA-load staging
+   * - ``mode_ctrl``
+     - ``clk_fab``
+     - drain, switch and resume for a mode change
+
+The encap path is wired in ``encap_path`` and the decap path in ``decap_path``. SRAMs, clock gates,
+clock muxes and synchronizers are reached only through wrappers (``sram_*``, ``clk_gate``,
+``clk_mux_glitchfree``, ``clk_scan_mux``, ``sync_2ff``, ``rst_sync``).
+
+The realigner is the hardest unit. Its loop is the residual byte count (6 bits), which sets the
+next segment's shift over all 512 bits and must close in one cycle. Only the count closes in one
+cycle. The shift selects are replicated per 64-bit lane group from registered copies of the count,
+so that no register drives 3,072 multiplexer selects.
+
+
+Packet contexts
+===============
+
+A packet context holds one packet from its first segment at the ingress to its last segment at
+the egress. It keeps the SA index, the lengths, the pad count, the sequence number, the exception
+code and, on encap, the finished outer header (up to 64 bytes). ``CONTEXTS`` in ``saki_pkg`` sets
+the number per direction, the same for both.
+
+We plan 8, and the accepted range is 4 to 16. More contexts keep smaller packets at full segment
+rate, so ``CONTEXTS`` is the main size knob. The instance count is measured at the first
+synthesis, and ``CONTEXTS`` is then set within its range to come nearest 50,000 instances. Each
+context is about 2,000 instances (estimate). Packets of 512 bytes and over keep full rate anywhere
+in the range, and 256-byte packets at 8 and over. If the range ends before the count is reached,
+the planned size is corrected, and nothing is padded or cut.
+
+
+Pipelines
+=========
+
+Encap
+-----
+
+The first segment is taken at ``fab_in`` in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Stage
+   * - 1
+     - context allocated, template and sequence addresses registered, reads issued
+   * - 2
+     - macro read (218 ps clock to output, typical view only)
+   * - 3
+     - fields filled, sequence bypass and write-back, checksum partial sums
+   * - 4
+     - checksum folded, header written to the context
+   * - 5 to 6
+     - realigner merges the header and the first payload bytes
+   * - 7
+     - trailer unit
+   * - 8
+     - ``cry_out`` register, first segment visible
+
+That leaves 2 cycles of the 10-cycle bound for wake cycles and pacing. An encap packet is longer
+at the output than at the input, so a free-running ingress would let latency grow packet by
+packet. ``enc_ingress`` therefore paces acceptance. It takes a first segment only when the egress
+backlog lets that packet's first segment leave within the bound, and the output never idles for it
+while packets wait.
+
+Decap
+-----
+
+Decap cannot wait for the pad length, which comes in the last segment, because ``fab_out`` carries
+the inner length on its first segment. ``outer_parser`` takes the strip point and the output
+length from the inner header, which lies within the first two input segments for every outer
+format. Bytes past the inner length are trailer and are not forwarded. ``trailer_strip`` checks
+the trailer when the last segment arrives, and the holdback keeps each packet's last output
+segment until that check is done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cycle after the last ``cry_in`` segment
+     - Stage
+   * - 1
+     - ``cry_in`` register, trailer fields extracted
+   * - 2 to 3
+     - trailer check, holdback write of the last segment
+   * - 4 to 5
+     - holdback read
+   * - 6 to 8
+     - realigner
+   * - 9
+     - ``fab_out`` register, last segment visible
+
+That is 9 of the 12 cycles allowed. The holdback also absorbs up to 64 segments of ``fab_out``
+backpressure, so that the crypto side keeps flowing.
+
+The holdback has two banks that alternate by segment, each of two 64x256 macros (low and high
+halves of the segment). A write that meets a read in the same bank goes to a one-segment staging
+register and is written in the next cycle, when the read has moved to the other bank.
+
+Sequence numbers
+----------------
+
+The sequence number is read in cycle 1 and written back in cycle 3. The two register files are
+split on SA index bit 7. A second packet of the same SA that reads before the first one's write
+has landed takes the incremented value from a bypass, which compares SA indices in every stage
+between read and write. Back-to-back packets of one SA therefore need no stall.
+
+An SA load with a sequence part writes the file in its commit cycle. The cycle before it is a hold
+cycle in which neither ingress takes a first segment. The load's value also replaces every
+in-flight increment of that SA, so a write-back or bypass from an older packet cannot overwrite
+it. The outcomes are stated in section 10 of ``doc/interface.rst``.
+
+The SA-load message exchange and this pipeline are model-checked in Murphi before their RTL is
+written (``make model``, outside CI). The ESP replay rule at the far end depends on numbers that
+are unique and increasing per SA, so this is the one protocol in the block that needs a proof.
+Each counterexample becomes a case of the ``sa_race`` bench run.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 8 18 18
+
+   * - Use
+     - Macro
+     - Count
+     - Ports
+     - Size (um)
+   * - Outer header templates, 256 x 384
+     - ``fakeram_256x128``
+     - 3
+     - single
+     - 16.72 x 84.00
+   * - Decap contexts, 256 x 128
+     - ``fakeram_256x128``
+     - 1
+     - single
+     - 16.72 x 84.00
+   * - Sequence numbers, 256 x 64
+     - ``fakeregfile_128x64``
+     - 2
+     - 1 read, 1 write
+     - 8.36 x 33.60
+   * - Holdback, 64 x 512 a bank, two banks
+     - ``fakeram7_64x256``
+     - 4
+     - single
+     - 33.25 x 46.80
+
+The kit ships no usable model for ``fakeram7_64x256`` and a model with other ports for
+``fakeregfile_128x64``, so the project writes both. All macro Liberty is typical only.
+Figures that rest on it are estimates, and the timing constraints derate the macros by 10%, twice
+the cells' derate.
+
+
+Clocks and modes
+================
+
+::
+
+    pll_a --+
+            +-- u_core_clk_mux --+
+    pll_b --+   (glitch-free)    +-- u_core_scan_mux --+-- u_enc_cg --> encap tree
+    clk_scan --------------------+   (glitch-free)     +-- u_dec_cg --> decap tree
+                                                       +-- always-on tree
+                                                       +-- fab_clk (west), cry_clk (east)
+
+    clk_fab --+-- u_fab_scan_mux -- fab tree
+    clk_scan -+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``pll_a``
+     - port
+     - 1.0 ns
+     - all
+   * - ``pll_b``
+     - port
+     - 1.6 ns
+     - all
+   * - ``clk_core``
+     - generated at the core mux output
+     - master's
+     - high (``pll_a``), low (``pll_b``)
+   * - ``fab_clk``, ``cry_clk``
+     - generated at the ports from the core tree root
+     - master's
+     - high, low, shift (``clk_scan``)
+   * - ``clk_fab``
+     - port
+     - 2.5 ns
+     - high and low, shift where it reaches a register
+   * - ``clk_scan``
+     - port
+     - 10 ns
+     - shift, other modes where it reaches a register
+
+The three modes are ``high`` (``pll_a``, ``scan_mode`` 0), ``low`` (``pll_b``, ``scan_mode`` 0)
+and ``shift`` (``scan_mode`` 1, ``scan_en`` 1, both trees on ``clk_scan``). Setup uncertainty is
+3% of each period and hold uncertainty 8 ps. Every mode is timed at SS (0.63 V, 100 C) with maximum
+RC and at FF with minimum RC, with 5% OCV. ``pll_a``, ``pll_b``, ``clk_fab`` and ``clk_scan`` are
+asynchronous to each other.
+
+The stream ports are synchronous to ``clk_core``, which only exists inside the block, so the block
+forwards the core tree root at the west and east edges as ``fab_clk`` and ``cry_clk``. They are
+taken after the scan mux and before the root gates, so idle gating does not stop them. The
+neighbours clock their port registers from them, and the port budgets count from them.
+
+The core mux is built from two enable flops, each on the falling edge of its own clock behind a
+two-flop synchronizer, and one AND-OR cell. Each enable waits for the other to drop, so no phase
+shorter than the sources' own half periods reaches the output, and the switch needs no running
+clock on the side being left. The mux select comes from ``mode_ctrl`` on ``clk_fab``, which never
+stops, and the enables are reported back through synchronizers to ``clk_fab``. The scan mux works
+the same way, and in addition overrides a functional clock that has stopped after 8 ``clk_scan``
+cycles, so ``scan_mode`` always reaches ``clk_scan``.
+
+
+Resets
+======
+
+Both reset pins are asynchronous at the port. Each domain releases its reset through a two-flop
+synchronizer, and the functional registers use a synchronous reset from it, because no ASAP7 scan
+flop has an asynchronous reset. Only the synchronizers and the clock-mux flops are left off the
+scan chains.
+
+Power-on is both pins low together. It is the only reset that asserts asynchronously, and it is
+the only one that resets the clock mux and scan mux flops, ``MODE`` and ``mode_ctrl``, the SA-load
+toggles and staged record, the snapshot toggles, holding registers and interrupt causes, and the
+output abort flags. The mux then comes up on ``pll_b``, which runs on both SKUs.
+
+A core reset alone is synchronized on assertion as well as on release. An asynchronous assertion
+could cut a sequence-number write or a clock pulse short, so the core reset only takes effect at a
+clock edge. While it is asserted:
+
+- the root-gate enables are forced on, so the synchronous resets of the gated registers see clock
+  edges,
+- ``tready`` and ``tvalid`` on all four stream ports are forced low from the registered reset,
+  not from the pin,
+- packets in flight are dropped, and the SRAM contents and the mode are kept.
+
+After release each ingress drops segments until the next start flag and counts them. An output
+that was inside a packet sends one closing segment with ``ABORTED``, driven by a flag that only
+power-on resets.
+
+A fab reset alone resets the AHB slave and the fab-domain registers. The core clock, the mode and
+traffic keep running. ``MODE``, ``mode_ctrl`` and the SA-load state are outside its reach, so a
+switch or a load already started completes.
+
+Counters and interrupt causes are kept in the core domain and cross to ``clk_fab`` by handshake as
+held levels, because a 2.5 ns clock misses most one-cycle pulses of a 1 ns clock.
+
+
+Mode switch
+===========
+
+``mode_ctrl`` runs the switch on ``clk_fab``:
+
+1. A ``MODE`` write asks ``idle_ctrl`` to close both ingress ports at the next packet boundary.
+2. ``idle_ctrl`` reports the block empty once both paths hold no packet and 8 core cycles have
+   passed with the ingress closed, which covers a first segment taken on a ``tready`` raised just
+   before the close.
+3. The mux select changes. The old enable drops on the old clock, and the new one rises on the new
+   clock once the old has dropped.
+4. ``mode_ctrl`` waits for the new clock's enable, synchronized to ``clk_fab``, and reopens the
+   ports.
+5. If the enable does not come within 64 ``clk_fab`` cycles (160 ns), the select goes back, the old
+   clock returns, ``FAILED`` and ``SWITCH_FAILED`` are set, and the ports reopen on the old clock.
+
+The time-out covers a synchronizer delay of a few cycles on each side with a wide margin. A 200G
+part, whose ``pll_a`` is off, thus stays in low mode when software asks for high mode. The
+mode-switch bench (``scripts/mode_switch.sh``) checks the mux output for phases under 500 ps and
+the traffic for loss.
+
+
+Idle gating
+===========
+
+The root clock gates ``u_enc_cg`` and ``u_dec_cg`` sit right after the scan mux, so an idle
+direction stops its whole tree. A direction closes its gate after 32 cycles with no packet in
+flight, no input or output ``tvalid`` and no SA load pending. It opens again on input ``tvalid``,
+a pending SA load or a core reset. A gated direction holds its input ``tready`` low, and its wake
+cycles count inside the latency bounds.
+
+The enables come from registers on the always-on tree, at about the mean clock latency, and reach
+the gates near the root. They therefore see nearly a full period less the root's latency, about
+700 ps in high mode. Standard-cell idle power must stay within 15% of full load, and the gates at
+the root are what makes that reachable. A project script measures the idle ratio against the
+workload's full-load power.
+
+
+Scan
+====
+
+Full scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), stitched by placement. No chain
+crosses between the core trees and the fab tree, so shift does not mix the two scan muxes. Each
+``scan_out`` bit is ANDed with ``scan_mode`` and is constant in functional modes.
+
+Shift mode times the chains on ``clk_scan``. Capture (``scan_mode`` 1, ``scan_en`` 0) runs both
+trees on ``clk_scan`` as well, so the paths between the core and fab trees, which are crossings in
+function, become timed paths. A capture timing view with ``scan_mode`` 1 and ``scan_en`` 0 is
+planned for the first full pass. It is not built yet.
+
+
+Floorplan
+=========
+
+::
+
+                              north (no pins)
+    +--------------------------------------------------------------------+
+    | fab_in   ingress  [T0][T1][T2][S0 S1]  hdr    realign  trailer  cry_out |
+  W |  pins    payload   templates, seq      build           egress    pins   | E
+    |----------------- lane boundary, clock root at the centre ----------------|
+    | fab_out  realign  strip  [H0 H1]  holdback  parser  [DCTX]       cry_in |
+    |  pins    egress          [H2 H3]  control   ingress              pins   |
+    +--------------------------------------------------------------------+
+              south: AHB, clock, reset and test pins in a band at the middle
+
+Area and outline
+----------------
+
+The estimate at 8 contexts is about 9,500 um2 of standard cells with scan flops. The macros come
+from their LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area (um2)
+   * - 4 x ``fakeram_256x128`` (16.72 x 84.00)
+     - 5,618
+   * - 4 x ``fakeram7_64x256`` (33.25 x 46.80)
+     - 6,224
+   * - 2 x ``fakeregfile_128x64`` (8.36 x 33.60)
+     - 562
+   * - Macros
+     - 12,404
+   * - Standard cells (estimate)
+     - 9,500
+   * - Core at 48% utilization, (9,500 + 12,404) / 0.48
+     - 45,633
+
+With a core 1.5 times taller than wide, ``1.5 w^2 = 45,633 um2`` gives ``w = 174.4 um`` and
+``h = 261.6 um``. The macros take 27% of the core. The outline script (``flow/outline.tcl``) fixes
+the outline at RTL freeze from the measured synthesis area in the same way. It rounds the width
+up to 0.54 um so that the height is a whole number of rows, and adds a margin of 2.16 um at the
+sides and 3.24 um at top and bottom.
+
+The tall side carries the stream pins. Each of the west and east edges has two stream ports of
+604 and 608 pins and a forwarded clock, 1,213 pins in all, over 261.6 um. That is 0.22 um a pin,
+or 4.5 tracks of horizontal M4 (0.048 um pitch). Pins are spread over M4 and M6, so each layer
+keeps more than 9 tracks a pin. Each port takes one half of the edge, encap in the north and
+decap in the south, with the forwarded clock on the lane boundary. The south edge has 127 pins.
+
+Macros
+------
+
+Each lane is about 174 um wide and 131 um tall. The templates and the sequence files sit at the
+north edge where the header builder reads them, with their pin edges facing east. The holdback
+macros form a 2 x 2 cluster below the lane boundary, 67 um wide and 94 um tall without the channel,
+with their pin edges facing a central channel of at least 15 um. The decap context sits east of
+them, facing the outer parser. Each macro has a halo of at least 5 um on its pin edge.
+
+Every macro pin is on M4, and the 64x256 has a pin on nearly every track. Each macro's origin is
+therefore snapped for its orientation so that its pin centres lie on M4 tracks. Macros are placed
+by a script that finds them by instance name, and the CI floorplan check holds utilization,
+keep-outs, pin sides, macro orientation, pin-track alignment, chains and routing layers.
+
+Signals route on M1 to M7, and M8 and M9 carry only power.
+
+
+Clock path budget
+=================
+
+The requirement is at most 350 ps of insertion delay and 80 ps of skew on ``clk_core``, from the
+clock ports, muxes and root gates included, in high and low mode. We split the 350 ps at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Segment
+     - Budget
+     - Contents
+   * - Clock pin to root gate output
+     - 150 ps
+     - port buffer, trunk from the south pins to the die centre, ``u_core_clk_mux``,
+       ``u_core_scan_mux``, root gate, all SLVT
+   * - Root gate output to the flops
+     - 200 ps
+     - H-tree over one lane
+   * - Total
+     - 350 ps
+     - equal to the limit, so neither part has slack for the other
+
+Four cell levels and about 134 um of trunk to the centre have to fit into the first 150 ps. The
+muxes and root gates therefore sit at the die centre, on the lane boundary, and the raw clocks run
+there from the south pins on M6 and M7 at double width and spacing. From the centre, each gated
+tree is an H-tree over its own lane of about 174 x 131 um, with trunks on M6 and M7 at double width
+and spacing. The always-on tree is small and is balanced to the gated trees.
+
+The clock skew and insertion script measures both figures at SS, TT and FF in high and low mode,
+from the first full pass on, and signoff reports the clock latency.
+
+
+Power grid
+==========
+
+The target is a static drop within 2% per rail. The ASAP7 nominal supply is 0.7 V, so 2% is
+14 mV on VDD and 14 mV on VSS. The block is flat and fed straight from the bumps, so it has the whole
+14 mV.
+
+Power
+-----
+
+The macros draw 4 x 5 mW + 4 x 6 mW + 2 x 3 mW = 50 mW, about 1.1 W/mm2 over the core. We estimate
+the standard cells at another 50 mW at full load, about 1 uW an instance at 1 GHz. That gives
+100 mW, 143 mA a rail and 2.2 W/mm2 on average. Both figures are estimates until signoff's power
+check reports the workload power on the routed netlist.
+
+The load is far from even. Over a macro the density is 3.6 W/mm2 (256x128), 3.9 W/mm2 (64x256)
+and 10.7 W/mm2 (the two-port file), and over the standard cells about 1.5 W/mm2. We size the grid
+for 4 W/mm2 over a whole macro row (``j = 5.7 uA/um2``) and 2.2 W/mm2 elsewhere.
+
+Structure
+---------
+
+- M1 and M2 followpin rails, 0.018 um wide, on every row boundary.
+- M5 straps, 0.12 um wide, that lift the rails to the mesh.
+- An M8 (horizontal) and M9 (vertical) mesh of VDD and VSS straps, fed by the bumps.
+- Over the macros, M5 straps on a 2.7 um pitch that cross the macros' M4 supply pins and join the
+  mesh.
+
+The SoC feeds each rail through 16 um bumps on a 50 um pitch, with VDD and VSS offset by 25 um, so
+each rail has one bump per 2,500 um2 of core, about 18 over the block. Each bump feeds the M9
+straps of its net that lie under it, along its whole 16 um.
+
+Strap width and pitch
+---------------------
+
+The kit gives no resistance for M8 and M9 in the files the layout flow reads. We assume 0.38 ohm
+a square, the M6 figure of the flow's RC table, and the ir check decides with the kit's own
+values. A strap of width ``W`` on a pitch ``P`` per net acts as a sheet of ``R = 0.38 P/W`` ohm a
+square in its direction.
+
+We take two cases for the mesh.
+
+- Between bumps, the drop from a bump to the edge of its 2,500 um2 cell is that of a disc of radius
+  28.2 um fed at a radius of about 6 um (two straps under a 16 um bump):
+  ``(j R / 2) (28.2^2 ln(28.2/6) - (28.2^2 - 6^2)/2) = j R x 426 um2``.
+  At 2.2 W/mm2 (3.1 uA/um2) that is ``1.34 R`` mV.
+- At the block's edge, where the nearest bump row of the rail can be up to 37 um away (the bump
+  array is the SoC's and its offset is not known), a macro row at 4 W/mm2 is fed from one side:
+  ``j R d^2 / 2`` with ``d = 37 um`` gives ``3.9 R`` mV.
+
+The two add at the worst edge to ``5.2 R`` mV. Below the mesh, at 2 W/mm2 under the cells, we
+estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Drop (mV)
+   * - M1 and M2 rails between M5 straps 10.8 um apart
+     - 0.6
+   * - M2 to M5 via stacks, one cut each
+     - 0.8
+   * - M5 straps between M8 straps
+     - 1.0
+   * - M5 to M8 cut arrays
+     - 0.4
+   * - Total below the mesh
+     - 2.8
+
+That leaves 11.2 mV for the mesh, so ``R`` must stay under 2.1 ohm a square, or ``P/W`` under 5.6.
+M8 and M9 allow at most 2.0 um of width, and straps over 1.0 um wide that run side by side need
+1.0 um of spacing. We choose:
+
+- M8 and M9 straps 2.0 um wide on an 8.1 um pitch per net (15 row pairs), with VDD and VSS
+  interleaved 4.05 um apart, which leaves 2.05 um between them,
+- ``P/W = 4.05``, ``R = 1.54`` ohm a square, and a mesh drop of 8.0 mV at the worst edge,
+- 10.8 mV in all, 1.5% of the supply, and 3.2 mV of margin for the assumed resistance and the
+  estimated cell power.
+
+With an 8.1 um pitch, each 16 um bump covers one or two straps of its own net, whatever the bump
+array's offset. Half of M8 and M9 is then power metal, which costs nothing because no signal uses
+those layers.
+
+The drop is checked first at placement and again on the routed design by signoff's power and ir
+checks, with the bumps as sources and the workload's power. Until then every figure in this
+section is an estimate.
+
+
+Port budgets
+============
+
+The requirement sets the external part of each port path, in ps, the same in both functional
+modes. The external delays count from the mean clock arrival at the block's port registers,
+so the tree's latency cancels. What is left inside the block is one period less the external
+budget and the setup uncertainty. It covers the path between pin and register, the register's
+setup or clock-to-output time, and the register's offset from the mean arrival, which is at most
+half of the 80 ps skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 14 14 16 16
+
+   * - Ports
+     - Clock
+     - External
+     - Uncertainty
+     - Inside, high
+     - Inside, low
+   * - ``fab_in``, ``fab_out`` (west)
+     - ``fab_clk``
+     - 500
+     - 30 / 48
+     - 470
+     - 1,052
+   * - ``cry_out``, ``cry_in`` (east)
+     - ``cry_clk``
+     - 380
+     - 30 / 48
+     - 590
+     - 1,172
+   * - ``ahb_*`` (south)
+     - ``clk_fab``
+     - 1,250
+     - 75
+     - 1,175
+     - 1,175
+   * - ``scan_*`` (south, shift mode)
+     - ``clk_scan``
+     - 1,250
+     - 300
+     - 8,450
+     - 8,450
+
+High mode is the tight case. The west ports leave 470 ps, of which the skew offset takes up to
+40 ps. The port registers therefore sit within a few rows of their pins, and each stream output,
+``tready`` included, comes straight from a register. Inputs are driven by ``BUFx2_ASAP7_75t_R``
+and outputs see 4 fF.
+
+
+Verification
+============
+
+The reference model is a SystemVerilog package in ``model/`` that the testbench's scoreboard
+calls. The self-checking testbench is written from ``doc/interface.rst`` by someone other than the
+RTL's author. Its runs are named, so that the design review and the run records can cite them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - sustained mix in high mode for power activity, every packet scored, latency bounds asserted
+       on every packet, first-segment ``tlen`` on decap, distinct inbound and outbound SPIs
+   * - ``rates``
+     - back-to-back 1,500, 512 and 256-byte packets in each direction, with the rate figures
+   * - ``core_reset``
+     - core reset alone in mid-traffic on every port, a transfer on every port in the first cycle
+       after release, a core reset during an SA load
+   * - ``fab_reset``
+     - fab reset alone in mid-traffic and during an SA load, an AHB access in the first cycle after
+       release
+   * - ``sa_race``
+     - SA loads racing packets of the same SA (template, context and sequence number), and the
+       model checker's counterexamples
+   * - ``exceptions``
+     - every exception code, inner length 0 and too large, an ESP dummy packet, and 100
+       back-to-back bad-SPI packets counted as 100
+   * - ``decap_sweep``
+     - decap lengths 64, 65, 128, 256, 257, 1,500 and 9,000 in all four outer formats and both
+       inner versions, ESP length mod 64 against pad 0 to 3
+   * - ``backpressure``
+     - long backpressure on ``cry_out`` and ``fab_out``, slow senders on ``fab_in`` and ``cry_in``
+   * - ``idle_wake``
+     - idle, gate closed, wake, idle right after reset, latency including the wake
+   * - ``events``
+     - one exception at swept clock phases sets the interrupt in high and low mode, snapshot
+       counters
+   * - ``low_mode``
+     - traffic in low mode, and a switch to high and back with the ports quiet
+
+The mode-switch bench (``scripts/mode_switch.sh``) drives drain, switch and resume under traffic
+from high to low and back, with ``pll_a`` never started, and with ``rst_fab_n`` pulsed during a
+switch. It runs on the RTL and on the final netlist. Every bench run clocks its stream drivers
+from ``fab_clk`` and ``cry_clk``.
+
+Project scripts cover what sign-off does not measure: the scan shift through all chains, the
+four-state reset simulation, the clock skew and insertion script, the idle power ratio, the SLVT
+share and the floorplan check.
