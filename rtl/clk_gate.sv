@@ -1,0 +1,16 @@
+// Root clock gate around the kit's integrated clock-gate cell.
+module clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx4_ASAP7_75t_SL u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
