@@ -197,6 +197,8 @@ module decap_path #(
     .in_first  (in_first),
     .in_last   (in_last),
     .in_user   ({in_ctx, in_tlen, in_tsa}),
+    .in_head_data  ('0),
+    .in_head_count (6'd0),
     .out_valid (out_valid),
     .out_ready (out_ready),
     .out_data  (out_data),
