@@ -1,0 +1,26 @@
+# Command lines of the team's synthesis, layout, simulation and equivalence tools.
+# The project's Makefile includes this file and names only the variables below.
+
+THREADS ?= 4
+
+SYNTH      = gatesyn --threads $(THREADS)
+SYNTH_TCL  = gatesyn
+SYNTH_REF  = gatesyn ref
+SYNTH_UNITS_FLAGS =
+
+PNR_EXE    = $(shell command -v laypnr)
+PNR        = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+
+EQUIV      = eqcheck
+
+# The open layout viewer and timer draw the pictures and run the checks on DEF.
+OPENROAD   = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# The flow's make call. The platform overwrites DONT_USE_CELLS, so it is given here:
+# DFFHQx4 has no scan twin, and the scan flops and clock gates are placed by scripts.
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+    -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
