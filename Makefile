@@ -1,0 +1,103 @@
+FLOW_BUILD    = build/flow
+SYNTH_DIR     = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/saki_efe.v
+RESULTS       = $(FLOW_BUILD)/orfs/results/asap7/saki_efe/base
+REPORTS       = $(FLOW_BUILD)/orfs/reports/asap7/saki_efe/base
+SDC           = constraints/saki_efe.sdc
+
+RTL ?= rtl/saki_pkg.sv $(filter-out rtl/saki_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+include tools/tools.mk
+include model/model.mk
+
+ifndef FLOW_HOME
+$(error FLOW_HOME must name the layout flow's folder)
+endif
+export FLOW_HOME
+
+.PHONY: all synth synth-units floorplan place-gp place-dp place ci-flow check-flow check-floorplan \
+        picture equiv ci clean-flow
+
+all: place
+
+# SYNTHESIS
+$(SYNTH_NETLIST): $(RTL) $(SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_TCL) tools/synth.tcl flat $(SYNTH_DIR) $(SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	tail -5 $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+synth-units: $(SYNTH_NETLIST)
+	$(SYNTH_TCL) tools/synth.tcl units $(SYNTH_DIR) $(SDC) $(RTL) > $(SYNTH_DIR)/units.log 2>&1
+	tclsh scripts/count_units.tcl $(SYNTH_DIR)/saki_efe_units.v | tee $(SYNTH_DIR)/units.rpt
+
+# FLOORPLAN
+$(FLOW_BUILD)/outline.mk: $(SYNTH_NETLIST) flow/outline.tcl
+	NETLIST=$(SYNTH_NETLIST) OUTLINE_MK=$@ $(PNR) flow/outline.tcl > $(FLOW_BUILD)/outline.log 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/outline.log; exit 1)
+	cat $@
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+$(RESULTS)/1_2_yosys.sdc: $(SDC)
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+floorplan: $(FLOW_BUILD)/outline.mk $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan
+	ODB=$(RESULTS)/2_floorplan.odb DEF=$(RESULTS)/2_floorplan.def $(PNR) flow/export.tcl
+
+# PLACEMENT
+place-gp: floorplan
+	$(ORFS) $(abspath $(RESULTS))/3_3_place_gp.odb
+	ODB=$(RESULTS)/3_3_place_gp.odb DEF=$(RESULTS)/3_3_place_gp.def NETLIST=$(RESULTS)/3_3_place_gp.v \
+	    $(PNR) flow/export.tcl
+
+place-dp: place-gp
+	$(ORFS) $(abspath $(RESULTS))/3_5_place_dp.odb
+	ODB=$(RESULTS)/3_5_place_dp.odb DEF=$(RESULTS)/3_5_place_dp.def $(PNR) flow/export.tcl
+
+place: place-dp
+	$(ORFS) place
+	$(ORFS) $(abspath $(RESULTS))/3_6_place_repair_timing.odb
+	ODB=$(RESULTS)/3_6_place_repair_timing.odb DEF=$(RESULTS)/3_6_place_repair_timing.def \
+	    NETLIST=$(RESULTS)/3_6_place_repair_timing.v $(PNR) flow/export.tcl
+	for mode in high low shift; do \
+	    SIGNOFF_MODE=$$mode ODB=$(RESULTS)/3_6_place_repair_timing.odb REPORT=$(REPORTS)/3_6_timing_$$mode.rpt \
+	        $(PNR) flow/timing.tcl > $(REPORTS)/3_6_timing_$$mode.log 2>&1 || exit 1; \
+	    grep -h "^mode" $(REPORTS)/3_6_timing_$$mode.rpt; \
+	done
+
+# CHECKS
+check-flow:
+	DEF=$(RESULTS)/3_3_place_gp.def SDC=$(SDC) $(OPENROAD) flow/check_flow.tcl
+
+check-floorplan:
+	DEF=$(or $(DEF),$(RESULTS)/3_5_place_dp.def) $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-flow: place-gp check-flow
+
+picture:
+	DEF=$(or $(DEF),$(RESULTS)/3_6_place_repair_timing.def) PNG=$(FLOW_BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture.tcl
+
+# EQUIVALENCE
+equiv: place-gp
+	sh tools/equiv.sh $(FLOW_BUILD)/equiv $(RESULTS)/3_3_place_gp.v $(RTL)
+
+# CI
+ci:
+	signoff run signoff/saki_efe.toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	$(MAKE) place-dp
+	signoff run signoff/saki_efe.toml -j $(THREADS) --early $(RESULTS)/3_5_place_dp.def --out build/signoff-early
+	$(MAKE) check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/outline.mk $(SYNTH_DIR)
