@@ -70,7 +70,9 @@ module dec_ingress #(
   // HANDSHAKE
   // The SA-load hold is applied after the register because it must block a
   // first segment in the very cycle it is asserted.
-  assign cry_in_tready = tready_q & ~(load_hold_i & (state_q == IDLE));
+  // open_i also acts here at once, because the registered tready is stale after the
+  // root gate has held it through a CTRL write or a drain.
+  assign cry_in_tready = tready_q & ~((load_hold_i | ~open_i) & (state_q == IDLE));
   assign accept = cry_in_tvalid & cry_in_tready;
 
   assign tlen_minus_one = cry_in_tlen - 16'd1;

@@ -83,7 +83,9 @@ module enc_ingress import saki_pkg::*; #(
   mode_t        mode;
   mode_t        mode_next;
 
-  assign fab_in_tready = tready_q & ~rst & ~(load_hold_i & first_possible_q);
+  // open_i also acts here at once, because the registered tready is stale after the
+  // root gate has held it through a CTRL write or a drain.
+  assign fab_in_tready = tready_q & ~rst & ~((load_hold_i | ~open_i) & first_possible_q);
 
   // A declared length of 0 still makes one segment.
   assign in_segments = (fab_in_tlen == 16'd0) ? 10'd1 : 10'((17'(fab_in_tlen) + 17'd63) >> 6);
