@@ -2,7 +2,7 @@
 package saki_pkg;
 
   // SIZING
-  localparam int CONTEXTS = 8;          // packet contexts per direction, 4 to 16
+  localparam int CONTEXTS = 4;          // packet contexts per direction, 4 to 16
   localparam int SEG_BYTES = 64;
   localparam int SEG_BITS = 512;
 
