@@ -20,8 +20,27 @@ export FLOW_HOME
 
 all: place
 
+# INPUT STAMPS
+# A stamp file changes only when the content of its inputs changes, so a stage is
+# redone for a real change and not for a new date.
+define stamp
+	@mkdir -p $(@D)
+	@cat $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+FLOW_INPUTS = $(SDC) $(wildcard flow/*.tcl) flow/config.mk tools/tools.mk
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl)
+
+$(FLOW_BUILD)/layout_inputs.sha: FORCE
+	$(call stamp,$(FLOW_INPUTS))
+
+FORCE:
+
 # SYNTHESIS
-$(SYNTH_NETLIST): $(RTL) $(SDC) tools/synth.tcl
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_TCL) tools/synth.tcl flat $(SYNTH_DIR) $(SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -35,14 +54,17 @@ synth-units: $(SYNTH_NETLIST)
 	tclsh scripts/count_units.tcl $(SYNTH_DIR)/saki_efe_units.v | tee $(SYNTH_DIR)/units.rpt
 
 # FLOORPLAN
-$(FLOW_BUILD)/outline.mk: $(SYNTH_NETLIST) flow/outline.tcl
+$(FLOW_BUILD)/outline.mk: $(SYNTH_NETLIST) $(FLOW_BUILD)/layout_inputs.sha
 	NETLIST=$(SYNTH_NETLIST) OUTLINE_MK=$@ $(PNR) flow/outline.tcl > $(FLOW_BUILD)/outline.log 2>&1 \
 	    || (tail -20 $(FLOW_BUILD)/outline.log; exit 1)
 	cat $@
 
-$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+# The flow's make is told that its netlist is never newer than its stages, so a new
+# netlist or layout setting clears the stages here.
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_BUILD)/layout_inputs.sha
 	mkdir -p $(RESULTS)
-	cp $< $@
+	rm -rf $(RESULTS)/[2-6]_* $(FLOW_BUILD)/orfs/logs $(REPORTS)
+	cp $(SYNTH_NETLIST) $@
 
 $(RESULTS)/1_2_yosys.sdc: $(SDC)
 	mkdir -p $(RESULTS)

@@ -292,7 +292,8 @@ Inputs
 - ``tsa`` and ``tlen`` are read on the first segment only.
 - ``tkeep`` is not checked. The declared length (section 5) decides which bytes belong to the
   packet, and bytes past it are ignored.
-- ``tready`` comes straight from a register. It is low while the direction is closed by ``CTRL``
+- ``tready`` comes from a register, masked by one gate at a packet boundary with registered
+  signals (the SA-load hold cycle and the ingress closing). It is low while the direction is closed by ``CTRL``
   or by a mode switch, while the direction wakes from idle (section 9), during a core reset, while
   the ingress fills a short packet (section 5), and while all packet contexts of the direction are
   taken or the encap ingress paces its input.
@@ -891,8 +892,7 @@ Core reset alone
 - After release each ingress drops segments until the next ``tsop``, counting them as dropped.
 - An output port that had transferred the first segment of a packet but not its last sends one
   closing segment before any new packet: ``tsop = 0``, ``tlast = 1``, ``tkeep = 0``,
-  ``tdata = 0``, ``texc = ABORTED``, with ``tsa`` and ``tlen`` either those of the aborted packet
-  or 0.
+  ``tdata = 0``, ``texc = ABORTED``, ``tsa = 0`` and ``tlen = 0``.
 - A sequence number that has appeared on ``cry_out`` is not used again. A packet dropped before
   its first segment left may or may not have used a number.
 
