@@ -1,0 +1,56 @@
+Runs
+====
+
+Every layout run that decided something, newest last. Times are in ps at SS (0.63 V, 100 C) in
+high mode unless a column says otherwise, on data endpoints, with 5% derates and the specified
+uncertainty. Overflow is the global router's count of overflowing edges. A dash means the stage
+was not reached or the figure was not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area, utilization
+   * - place-a
+     - before 05bca63, CONTEXTS 8
+     - placement with repair
+     - +89.6
+     - 0
+     - \-
+     - 237
+     - \-
+     - \-
+   * - place-b
+     - before 05bca63, CONTEXTS 8
+     - placement with repair
+     - +135.4
+     - 0
+     - +30.0
+     - 143
+     - \-
+     - 52.3%
+   * - place-5de779d
+     - 5de779d, CONTEXTS 4
+     - placement with repair
+     - +92.9 (low +186.9, shift +305.6)
+     - 0
+     - +30.6
+     - \-
+     - \-
+     - 24,750 um2, 53%
+
+Records
+-------
+
+- ``synthesis_count.rst``: instance count by unit and the choice of ``CONTEXTS``.
+- ``placement_holdback.rst``: runs place-a and place-b, where the holdback cluster moved east.
+- ``placement_5de779d.rst``: the placement of commit 5de779d, with its picture
+  (``placement_5de779d.png``, drawn by ``make picture`` and reduced to 400 pixels with
+  ImageMagick's ``convert -resize 400x -colors 64``).
