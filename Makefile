@@ -114,7 +114,7 @@ equiv: place-gp
 
 # CI
 ci:
-	signoff run signoff/saki_efe.toml -j $(THREADS) --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/saki_efe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) place-dp
