@@ -1,12 +1,13 @@
 # MODE
 # Times are in ps and loads in fF. Without SIGNOFF_MODE the layout flow gets high mode
-# with scan_mode and scan_en left free, so that shift paths get hold repair too.
+# with scan_mode and scan_en left free, so that shift and capture paths get hold repair
+# too. Capture is the scan capture cycle: scan_mode 1, scan_en 0, both trees on clk_scan.
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
 } else {
     set mode flow
 }
-if {$mode ni {high low shift flow}} {
+if {$mode ni {high low shift capture flow}} {
     error "saki_efe.sdc: unknown mode $mode"
 }
 
@@ -54,13 +55,13 @@ if {$mode in {high flow}} {
         -master_clock pll_b $core_mux_out
     set core_setup 48
 }
-if {$mode ne "shift"} {
+if {$mode ni {shift capture}} {
     set_clock_uncertainty -setup $core_setup [get_clocks clk_core]
     set_clock_uncertainty -hold 8 [get_clocks clk_core]
 }
 
 # FORWARDED CLOCKS
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     set forward_master clk_scan
     set forward_setup 300
 } else {
@@ -91,6 +92,12 @@ if {$mode in {high low}} {
     set_case_analysis 1 [get_ports scan_mode]
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 0 $scan_mux_func
+} elseif {$mode eq "capture"} {
+    # Capture keeps the flops on their data inputs with both trees on clk_scan, so paths
+    # between the core and fab trees are timed as one clock here and in no other mode.
+    set_case_analysis 1 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 $scan_mux_func
 } else {
     # With scan_mode free both scan muxes pass clk_scan beside the functional clocks,
     # which never run together.
@@ -114,7 +121,7 @@ set ahb_outputs [get_ports ahb_* -filter "direction == output"]
 set scan_inputs [get_ports {scan_in* scan_en scan_mode}]
 set scan_outputs [get_ports scan_out*]
 
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     set fab_budget 1250
     set cry_budget 1250
     set ahb_clock clk_scan
@@ -168,7 +175,7 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # Both resets are asserted asynchronously and released through synchronizers. They
 # arrive with the south edge budget, and the bound to the first stages adds one core
 # period to it, with no hold check.
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     set core_reset_clock clk_scan
     set fab_reset_clock clk_scan
 } else {
@@ -196,7 +203,7 @@ set_false_path -hold -from [get_clocks pll_a] -to [get_clocks pll_b]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks pll_b] -to [get_clocks pll_a]
 set_false_path -hold -from [get_clocks pll_b] -to [get_clocks pll_a]
 
-if {$mode ne "shift"} {
+if {$mode ni {shift capture}} {
     # Mode select from mode_ctrl into both PLL synchronizers of the core clock mux
     set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_fab] -to [get_clocks {pll_a pll_b}]
     set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks {pll_a pll_b}]
@@ -219,7 +226,7 @@ if {$mode ne "shift"} {
     set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_scan] -to [get_clocks clk_core]
     set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks clk_core]
 } else {
-    # In shift mode both trees run on clk_scan, which meets the PLLs at the mux
+    # In shift and capture mode both trees run on clk_scan, which meets the PLLs at the mux
     # synchronizers only
     set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_scan] -to [get_clocks {pll_a pll_b}]
     set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks {pll_a pll_b}]

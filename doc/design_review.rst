@@ -153,5 +153,7 @@ the plan and is fixed in the specification.
    * - S6
      - Scan capture between the core and fab trees was not timed in any mode.
      - medium
-     - A capture timing view with ``scan_mode`` 1 and ``scan_en`` 0. It is not built yet.
-     - first full pass
+     - A fourth timing mode, ``capture``, with ``scan_mode`` 1 and ``scan_en`` 0 and both trees on
+       ``clk_scan``. The layout flow leaves both test inputs free, so hold repair covers it.
+     - signoff's sdc, constrained and exceptions checks in the early run; its slack check in the
+       full run

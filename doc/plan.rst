@@ -370,8 +370,9 @@ crosses between the core trees and the fab tree, so shift does not mix the two s
 
 Shift mode times the chains on ``clk_scan``. Capture (``scan_mode`` 1, ``scan_en`` 0) runs both
 trees on ``clk_scan`` as well, so the paths between the core and fab trees, which are crossings in
-function, become timed paths. A capture timing view with ``scan_mode`` 1 and ``scan_en`` 0 is
-planned for the first full pass. It is not built yet.
+function, become timed paths. The SDC therefore has a fourth mode, ``capture``, with
+``scan_mode`` 1 and ``scan_en`` 0, which sign-off times at SS and FF like the other three. The
+layout flow leaves both test inputs free, so its hold repair sees these paths too.
 
 
 Floorplan
