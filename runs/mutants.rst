@@ -44,3 +44,33 @@ the draw over control logic with three survivors. Coverage passed (lines and bra
    * - 111 (control)
      - ``trailer_strip.sv:458``, ``fab_out_texc`` loaded in every cycle
      - every output holds its value while ``tvalid`` is 1 and ``tready`` is 0
+
+After the bench was extended (commit of this record), the same check caught 26 of 30 over all
+modules and 20 of 20 in control logic. The tests that now catch the survivors:
+
+- 7: every snapshot reads ``STAT_STATUS`` in the transfer right after the request and expects
+  ``BUSY`` = 1, then reads ``STAT_CTRL`` as 0 (``events`` and others).
+- 10 and 92: a monitor holds each idle direction's input ``tready`` high for at least 32 quiet
+  cycles and low before 40 (``idle_wake``). The upper bound of 40 is the bench's allowance for
+  the detection and enable registers.
+- 16: with both PLLs stopped and ``scan_mode`` at 1, ``fab_clk`` and ``cry_clk`` run at the
+  ``clk_scan`` period within 40 of its cycles (``low_mode``).
+- 22: in shift mode, ``scan_in`` held at all zeros and then all ones for 1,300 ``clk_scan``
+  cycles each must change every ``scan_out`` bit (``low_mode``). The length is an estimate of the
+  longest chain and has not been checked on a stitched netlist.
+- 94: a one-edge core reset with events up to it leaves every counter at 0 (``exceptions``).
+- 111: the scoreboard's hold rule on outputs under backpressure, now with exception codes in the
+  traffic (``backpressure``).
+
+Four survive, for these reasons:
+
+- 0: the interface specification (section 8) leaves free whether a packet dropped by a core reset
+  used a sequence number, so no test can tell.
+- 13: the core power-on synchronizer loads 1 at the first core edge of a power-on, so every
+  power-on-only register still ends in its reset state; we found no port-visible difference.
+- 14: a context written in a commit cut by a core reset is written again, with the same data,
+  when the load repeats. It shows only for a decap packet of that SA taken between release and
+  the repeated hold cycle, which no run aims at yet. This is a weakness of the bench.
+- 18: while a decap packet is inside the path, ``fab_out_tvalid`` or the ingress's in-packet
+  flag covers every cycle, and the path's latency is below the 32 idle cycles, so the gate and
+  the drain never depend on ``busy_o`` alone.

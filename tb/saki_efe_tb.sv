@@ -165,6 +165,7 @@ module saki_efe_tb;
   real period_scan;
   real fab_stretch;                 // one-off lengthening of a clk_fab low phase, to move its phase
   bit  pll_a_running = 1;           // cleared to stand for a part with the core PLL off
+  bit  pll_b_running = 1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_a))
@@ -191,7 +192,7 @@ module saki_efe_tb;
     #0.311;
     forever begin
       #(period_b / 2.0);
-      pll_b = ~pll_b;
+      pll_b = pll_b_running ? ~pll_b : 1'b0;
     end
   end
 
@@ -574,8 +575,16 @@ module saki_efe_tb;
   endtask
 
   // COUNTERS
+  // The first read has its address phase in the data phase of the request.
   task automatic snapshot();
-    reg_write(REG_STAT_CTRL, 1);
+    int ticket;
+    ticket = u_ahb.post(1, REG_STAT_CTRL, 3'd2, 1, 1, 0);
+    ticket = u_ahb.post(0, REG_STAT_STATUS, 3'd2, 0);
+    while (u_ahb.completed < ticket)
+      @(posedge clk_fab);
+    if (u_ahb.read_data[0] !== 1'b1)
+      fail($sformatf("STAT_STATUS reads 0x%08x in the transfer after a snapshot request", u_ahb.read_data));
+    reg_expect(REG_STAT_CTRL, 0, '1, "STAT_CTRL, which is write-only");
     poll(REG_STAT_STATUS, 1, 0, 100, "STAT_STATUS.BUSY");
   endtask
 
@@ -608,9 +617,27 @@ module saki_efe_tb;
 
   // WORKLOAD
   // Bursts of each size in every outer format first, then the random mix in both directions.
+  // The full-load window lasts while the sources send, and an idle window with clocks
+  // running and every port quiet follows, so that power can be taken in each.
+  localparam real IDLE_WINDOW_NS = 2200.0;
+  localparam int  IDLE_SETTLE_CYCLES = 200;   // root gates close after 32 idle core cycles
+
+  bit idle_window = 0;
+
+  always @(posedge clk_fab)
+    if (idle_window && (fab_in_tvalid || cry_in_tvalid || fab_out_tvalid || cry_out_tvalid || ahb_hsel ||
+                        ahb_htrans[1]))
+      fail("a port is busy in the idle window");
+
   task automatic test_workload();
     int sizes[4] = '{64, 256, 1500, 9000};
+    realtime full_start;
+    realtime full_end;
+    realtime idle_start;
+    real period;
     setup(1);
+    @(posedge fab_clk);
+    full_start = $realtime;
     foreach (sizes[k])
       for (int f = 0; f < 4; f++)
         for (int n = 0; n < 2; n++) begin
@@ -618,10 +645,29 @@ module saki_efe_tb;
           send_decap(sa_list[f + 4], rng.make_inner(6, sizes[k]));
         end
     random_traffic(500, 500);
+    do
+      @(posedge fab_clk);
+    while (requests.size() > 0 || !u_fab_in.idle() || !u_cry_in.idle());
+    full_end = $realtime;
     wait_quiet("workload", 100000);
     check_counters("workload");
     $display("FIGURE encap_first_latency %0d", u_sb.worst_latency[0]);
     $display("FIGURE decap_last_latency %0d", u_sb.worst_latency[1]);
+
+    // IDLE WINDOW
+    repeat (IDLE_SETTLE_CYCLES)
+      @(posedge fab_clk);
+    idle_window = 1;
+    idle_start = $realtime;
+    #(IDLE_WINDOW_NS);
+    idle_window = 0;
+    measure_core_period(period);
+    if (period < period_a * 0.99 || period > period_a * 1.01)
+      fail($sformatf("core clock period %0.3f ns after the idle window", period));
+    $display("FIGURE full_start_ns %0d", $rtoi($ceil(full_start)));
+    $display("FIGURE full_end_ns %0d", $rtoi($floor(full_end)));
+    $display("FIGURE idle_start_ns %0d", $rtoi($ceil(idle_start)));
+    $display("FIGURE idle_end_ns %0d", $rtoi($floor(idle_start + IDLE_WINDOW_NS)));
   endtask
 
   // RATES
@@ -1187,6 +1233,7 @@ module saki_efe_tb;
     wait_segment(PORT_CRY_OUT, 4, "abort");
     core_reset(12);
     wait_quiet("abort");
+    check_counters_after_short_reset();
   endtask
 
   // DECAP SWEEP
@@ -1271,6 +1318,7 @@ module saki_efe_tb;
       fail("packets left inside the block after CTRL closed both ports");
     reg_write(REG_CTRL, 32'h3);
     wait_quiet("ports opened after a close in mid-packet");
+    exceptions_under_backpressure();
     check_counters("backpressure");
   endtask
 
@@ -1321,6 +1369,7 @@ module saki_efe_tb;
     send_encap(pick_sa(), rng.make_inner(6, 1500));
     wait_quiet("wake long after core reset");
     check_counters("idle and wake");
+    check_idle_close("idle after traffic");
   endtask
 
   // EVENTS
@@ -1441,7 +1490,15 @@ module saki_efe_tb;
     random_traffic(20, 20);
     wait_quiet("low mode after a failed switch");
     check_counters("low mode after a failed switch");
+    reg_write(REG_IRQ_STATUS, 32'h1f);
+    switch_under_decap_traffic(1);
+    switch_under_decap_traffic(0);
+    check_scan_clock();
+    check_counters("scan clock");
+    check_scan_chains();
   endtask
+
+`include "saki_efe_checks.svh"
 
   // RUN
   // Each test has its own initial block, which the simulator builds as a routine of its own.
