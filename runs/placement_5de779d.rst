@@ -40,5 +40,10 @@ endpoint, no constraint that matches nothing, macros legal, supplies connected),
 ``make check-floorplan`` passed on the detailed placement (die 1.500 times taller than wide,
 47.9% starting utilization, 53.3% placed, no cell in a halo, no pin off its side, all 3,572
 macro signal pins on M4 tracks, 16,904 scan flops and no plain flop left, signals on M2 to M7).
+The floorplan check was seen to fail on a bad input during the flow's development: a copy of the
+DEF with the context macro moved by 24 nm gave "267 of 3572 macro signal pins off the M4 tracks"
+and exit 1. The flow check failed on a copy of the SDC with a misspelt pin name ("constraint
+matches nothing").
+
 Not run on this placement: global routing, the supply drop check and signoff's early run (both
 ran on the development runs place-a and place-b only).
