@@ -76,7 +76,9 @@
       "tb/saki_scoreboard.sv",
       "tb/saki_efe_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 4,
     "timescale": "1ns/1ps",

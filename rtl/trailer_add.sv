@@ -201,10 +201,20 @@ module trailer_add import saki_pkg::*; #(
     if (out_free && (skid_valid || push)) begin
       cry_out_tdata <= skid_valid ? skid_data : push_data;
       cry_out_tkeep <= skid_valid ? skid_keep : push_keep;
-      cry_out_tsop <= skid_valid ? skid_first : push_first;
-      cry_out_tlast <= skid_valid ? skid_last : push_last;
       cry_out_tsa <= skid_valid ? skid_sa : push_sa;
       cry_out_tlen <= skid_valid ? skid_length : push_length;
+    end
+  end
+
+  // The framing outputs are known from reset on, even before the first segment.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cry_out_tsop <= 1'b0;
+      cry_out_tlast <= 1'b0;
+      cry_out_texc <= '0;
+    end else if (out_free && (skid_valid || push)) begin
+      cry_out_tsop <= skid_valid ? skid_first : push_first;
+      cry_out_tlast <= skid_valid ? skid_last : push_last;
       cry_out_texc <= skid_valid ? skid_exception : push_exception;
     end
   end
