@@ -38,25 +38,39 @@ for source in "$stdcell"/asap7sc7p5t_*_RVT_*.v; do
   done
 done
 
-# BUILD
+# BUILD AND RUNS
+# The RTL runs in Verilator. A netlist runs in the four-state simulator, because Verilator
+# ordered the zero-delay clock-mux cells of a netlist wrongly and lost packets that the
+# four-state run passed with the same bench.
 bench="model/saki_ref_pkg.sv tb/saki_tb_pkg.sv tb/saki_stream_source.sv tb/saki_stream_sink.sv tb/saki_ahb_master.sv"
 bench="$bench tb/saki_scoreboard.sv tb/saki_phase_monitor.sv tb/mode_switch_tb.sv"
-# shellcheck disable=SC2086
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
-  --x-assign unique --x-initial unique --top-module mode_switch_tb --Mdir "$build/obj" -o mode_switch_tb \
-  $design $libraries $bench > "$build/build.log" 2>&1 || {
-  tail -20 "$build/build.log"
-  echo "mode switch: build failed"
-  exit 1
-}
+simulator=${MODE_SWITCH_SIM:-$([ $# -gt 0 ] && echo four_state || echo verilator)}
+if [ "$simulator" = verilator ]; then
+  # shellcheck disable=SC2086
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -Itb \
+    --x-assign unique --x-initial unique --top-module mode_switch_tb --Mdir "$build/obj" -o mode_switch_tb \
+    $design $libraries $bench > "$build/build.log" 2>&1 || {
+    tail -20 "$build/build.log"
+    echo "mode switch: build failed"
+    exit 1
+  }
+else
+  filelist="$build/files.f"
+  echo "$libraries" | tr ' ' '\n' | sed -n '/^-v$/{n;s/^/-v /;p}' > "$filelist"
+  echo "+incdir+tb" >> "$filelist"
+  for file in $design $bench; do
+    echo "$file" >> "$filelist"
+  done
+fi
 
-# RUNS
 status=0
 for part in 400g 200g; do
   log="$build/$part.log"
-  if ! timeout 600 "$build/obj/mode_switch_tb" +part=$part +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed \
-      > "$log" 2>&1; then
-    true
+  if [ "$simulator" = verilator ]; then
+    timeout 600 "$build/obj/mode_switch_tb" +part=$part +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed \
+      > "$log" 2>&1 || true
+  else
+    timeout 1800 sh tools/sim_four_state.sh "$filelist" mode_switch_tb +part=$part +seed=$seed > "$log" 2>&1 || true
   fi
   last=$(grep -v '^- ' "$log" | tail -1)
   grep -h '^ERROR\|packets checked' "$log" || true

@@ -1,0 +1,72 @@
+# The project's own checks, beside the sign-off command. Each runs on the final layout
+# unless CHECK_DEF, CHECK_NETLIST or CHAIN_TABLE name other files.
+
+CHECKS_BUILD   = build/checks
+CHECK_DEF     ?= $(RESULTS)/6_final.def
+CHECK_NETLIST ?= $(RESULTS)/6_final.v
+CHECK_SPEF    ?= $(wildcard $(RESULTS)/6_final.spef)
+CHAIN_TABLE   ?= $(FLOW_BUILD)/scan_chains.tsv
+CHECK_TREE    ?= 1
+TOP_MAKEFILE  ?= Makefile
+FLOW_TARGET   ?= final
+
+OWN_CHECKS = check-slvt check-outline check-reset-x check-scan-shift check-idle-power check-mode-switch-netlist
+
+.PHONY: own-checks signoff $(OWN_CHECKS)
+
+# LAYOUT
+check-slvt:
+	@mkdir -p $(CHECKS_BUILD)
+	DEF=$(CHECK_DEF) $(PNR) scripts/slvt_share.tcl > $(CHECKS_BUILD)/slvt_share.log 2>&1; \
+	    status=$$?; grep -h '^slvt_share\|^CHECK' $(CHECKS_BUILD)/slvt_share.log; exit $$status
+
+check-outline:
+	@mkdir -p $(CHECKS_BUILD)
+	DEF=$(CHECK_DEF) $(PNR) scripts/outline_check.tcl > $(CHECKS_BUILD)/outline.log 2>&1; \
+	    status=$$?; grep -h '^outline_check\|^CHECK' $(CHECKS_BUILD)/outline.log; exit $$status
+
+# SIMULATION
+check-reset-x:
+	sh scripts/reset_x.sh $(CHECK_NETLIST)
+
+check-scan-shift:
+	sh scripts/scan_shift.sh $(CHECK_NETLIST) $(CHAIN_TABLE)
+
+# Clocks are propagated through the tree (CHECK_TREE=1). Set CHECK_TREE=0 for a layout
+# without one, whose clock nets would otherwise be timed as single huge nets.
+check-idle-power:
+	sh scripts/power_vcd.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/power || \
+	    { echo "CHECK idle_power missing 15% FAIL"; exit 1; }
+	DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) VCD=$(CHECKS_BUILD)/power/workload.vcd \
+	    WORKLOAD_LOG=$(CHECKS_BUILD)/power/workload.log CLOCK_TREE=$(CHECK_TREE) \
+	    $(PNR) scripts/idle_power.tcl > $(CHECKS_BUILD)/power/idle_power.log 2>&1; \
+	    status=$$?; grep -h '^idle_power\|^CHECK' $(CHECKS_BUILD)/power/idle_power.log; exit $$status
+
+# The kit has no models of its tap and fill cells, so empty ones are passed with the netlist.
+check-mode-switch-netlist:
+	@test -f $(CHECK_NETLIST) || { echo "CHECK mode_switch_netlist missing 0 FAIL"; exit 1; }
+	sh scripts/cell_models.sh $(CHECKS_BUILD)/mode_switch $(CHECK_NETLIST)
+	sh scripts/mode_switch.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/mode_switch/cells/physical.v \
+	    && echo "CHECK mode_switch_netlist 0 0 PASS" || { echo "CHECK mode_switch_netlist 1 0 FAIL"; exit 1; }
+
+# ALL CHECKS
+# Every check runs, and the target fails at the end if any of them failed.
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# SIGN-OFF
+# From a clean checkout: the flow to the final layout, the sign-off command and then the
+# project's own checks. Each step runs even when one before it failed.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(FLOW_TARGET) || failed="$$failed flow"; \
+	signoff run signoff/saki_efe.toml -j 8 --out build/signoff/saki_efe || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
