@@ -2,9 +2,12 @@ include = "signoff/saki_efe.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "6_final"                  # a stage of the flow: -D layout=3_5_place_dp while working
+
 [files]
 synth = "build/flow/synth/saki_efe.v"
-def = "build/flow/orfs/results/asap7/saki_efe/base/6_final.def"
+def = "build/flow/orfs/results/asap7/saki_efe/base/$layout.def"
 gds = "build/flow/orfs/results/asap7/saki_efe/base/6_final.gds"
 
 # MODES
@@ -97,3 +100,43 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by placement after the first global placement"
+
+# CROSSINGS
+# The clock-mux enables must be cleared with no clock running, so power-on clears them
+# directly. Each one's input equals its reset value when power-on ends, so its release
+# needs no synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n"]
+to = ["u_core_clk_mux.cmux_*", "u_core_scan_mux.cmux_*"]
+reason = "power-on clears the glitch-free mux enables asynchronously; at release each enable's input already equals its reset value"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+reason = "each pin resets its domain through a two-flop reset synchronizer; both low together are the power-on, which clears the synchronizers and the clock-mux flops asynchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.ctrl_q", "u_ahb_regs.drop_ack_q", "u_ahb_regs.exc_ack_q", "u_ahb_regs.load_req_q", "u_ahb_regs.snap_req_q", "u_event_stats.drop_pending_q", "u_event_stats.exc_pending_q", "u_event_stats.snap_ack_q", "u_idle_ctrl.drained_q", "u_mode_ctrl.drain_q", "u_sa_store.load_ack_q"]
+reason = "levels and toggles of the handshakes between clk_fab and the core clock, each into a sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mode_ctrl.select_q", "u_core_clk_mux.cmux_high_on_q", "u_core_clk_mux.cmux_low_on_q", "u_core_scan_mux.cmux_scan_on_q", "u_core_scan_mux.cmux_func_on_q"]
+reason = "select and cross-coupled enables of the glitch-free clock muxes, each into the other clock's sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.template_q", "u_ahb_regs.context_q", "u_ahb_regs.seq_hi_q", "u_ahb_regs.seq_lo_q", "u_ahb_regs.parts_q", "u_ahb_regs.sa_index_q"]
+reason = "the staged SA record is held while BUSY, and sa_store writes it only after the load request toggle has crossed u_sa_store.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_stats.hold_q"]
+reason = "the snapshot holding registers change only between a snapshot request and its acknowledge, which crosses u_ahb_regs.u_core_sync before STAT_STATUS.BUSY falls and software reads them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_scan_mux.cmux_func_allow_q"]
+reason = "blocks the functional clock at the scan mux output gate only after eight clk_scan cycles with no acknowledge, that is when the functional clock has stopped"
