@@ -68,10 +68,11 @@ if {$mode in {shift capture}} {
     set forward_master clk_core
     set forward_setup $core_setup
 }
+# Combinational, so that their latency follows the tree and not the mux enable flops.
 create_generated_clock -name fab_clk -source $scan_mux_out -master_clock $forward_master \
-    -divide_by 1 [get_ports fab_clk]
+    -combinational [get_ports fab_clk]
 create_generated_clock -name cry_clk -source $scan_mux_out -master_clock $forward_master \
-    -divide_by 1 [get_ports cry_clk]
+    -combinational [get_ports cry_clk]
 set_clock_uncertainty -setup $forward_setup [get_clocks {fab_clk cry_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {fab_clk cry_clk}]
 
@@ -88,6 +89,9 @@ if {$mode in {high low}} {
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 $scan_mux_scan
+    # scan_en at 0 holds every scan flop on its functional input, so the scan inputs
+    # reach nothing that these modes use.
+    set_false_path -from [get_ports scan_in*]
 } elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_mode]
     set_case_analysis 1 [get_ports scan_en]
