@@ -9,14 +9,15 @@ RTL ?= rtl/saki_pkg.sv $(filter-out rtl/saki_pkg.sv,$(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
 include model/model.mk
+include scripts/checks.mk
 
 ifndef FLOW_HOME
 $(error FLOW_HOME must name the layout flow's folder)
 endif
 export FLOW_HOME
 
-.PHONY: all synth synth-units floorplan place-gp place-dp place ci-flow check-flow check-floorplan \
-        picture equiv ci clean-flow
+.PHONY: all synth synth-units floorplan place-gp place-dp place cts grt route final gds clock-skew \
+        ci-flow check-flow check-floorplan picture equiv ci clean-flow
 
 all: place
 
@@ -94,6 +95,49 @@ place: place-dp
 	        $(PNR) flow/timing.tcl > $(REPORTS)/3_6_timing_$$mode.log 2>&1 || exit 1; \
 	    grep -h "^mode" $(REPORTS)/3_6_timing_$$mode.rpt; \
 	done
+
+# CLOCK TREE
+# The tree starts from the detailed placement. Each stage's DEF and timing follow
+# from its database, so they are redone only when the stage is.
+cts: place-dp
+	$(ORFS) cts
+	$(MAKE) --no-print-directory $(RESULTS)/4_cts.def $(REPORTS)/4_cts_timing.txt
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	ODB=$< DEF=$@ $(PNR) flow/export.tcl
+
+$(REPORTS)/4_cts_timing.txt: PARASITICS = placement
+$(REPORTS)/6_final_timing.txt: PARASITICS = extract
+$(REPORTS)/%_timing.txt: $(RESULTS)/%.odb
+	for mode in high low shift capture; do for corner in slow fast; do \
+	    SIGNOFF_MODE=$$mode CORNER_NAME=$$corner PARASITICS=$(PARASITICS) ODB=$< \
+	        REPORT=$(REPORTS)/$*_timing_$${mode}_$$corner.rpt \
+	        $(PNR) flow/stage_timing.tcl > $(REPORTS)/$*_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    grep -h "^mode" $(REPORTS)/$*_timing_$${mode}_$$corner.rpt; \
+	done; done | tee $@.new
+	mv $@.new $@
+
+# Skew and insertion delay of clk_core at SS, TT and FF in both functional modes.
+# STAGE names the database, 4_cts or 6_final.
+STAGE ?= 4_cts
+clock-skew: $(RESULTS)/$(STAGE).def
+	DEF=$< SESSION_EXE=$(PNR_EXE) $(PNR) scripts/clock_skew.tcl > $(REPORTS)/$(STAGE)_skew.txt 2>&1; \
+	    status=$$?; cat $(REPORTS)/$(STAGE)_skew.txt; exit $$status
+
+# ROUTING
+grt: cts
+	$(ORFS) $(abspath $(RESULTS))/5_1_grt.odb
+	$(MAKE) --no-print-directory $(RESULTS)/5_1_grt.def
+
+route: grt
+	$(ORFS) route
+	$(MAKE) --no-print-directory $(RESULTS)/5_route.def
+
+final: route
+	$(ORFS) finish
+	$(MAKE) --no-print-directory $(REPORTS)/6_final_timing.txt
+
+gds: final
 
 # CHECKS
 check-flow:

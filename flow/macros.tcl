@@ -104,7 +104,8 @@ set channel [um 20]
 set west_x [expr {$core_x0 + round(0.22 * $core_w)}]
 set east_x [expr {$west_x + $bank_w + $channel}]
 set top_y [expr {$mid_y - [um 6] - $bank_h}]
-set low_y [expr {$top_y - $bank_h}]
+# A micron between the banks keeps bank 0's lowest pin clear of bank 1's blockage.
+set low_y [expr {$top_y - $bank_h - [um 1]}]
 place_macro u_decap.u_holdback.*u_bank0_lo.u_macro $west_x $top_y MY
 place_macro u_decap.u_holdback.*u_bank1_lo.u_macro $west_x $low_y MY
 place_macro u_decap.u_holdback.*u_bank0_hi.u_macro $east_x $top_y R0

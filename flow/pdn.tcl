@@ -6,13 +6,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Followpin rails on M1 and M2, M5 straps to lift them, and the M8 and M9 mesh that
 # the bumps feed. M5 straps every 5.4 um reach the short row pieces beside the macro
-# halos, which dropped 3.5% at a 10.8 um pitch.
+# halos, which dropped 3.5% at a 10.8 um pitch. Straps of 1 um and wider on M8 and M9
+# need 1 um to the other rail along a long run, which the router's check counts.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
