@@ -140,3 +140,9 @@ reason = "the snapshot holding registers change only between a snapshot request 
 scheme = "other"
 from = ["u_core_scan_mux.cmux_func_allow_q"]
 reason = "blocks the functional clock at the scan mux output gate only after eight clk_scan cycles with no acknowledge, that is when the functional clock has stopped"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["fab_in_tkeep", "cry_in_tkeep", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "the declared length decides which input bytes belong to a packet, so tkeep is not read; only word transfers exist, and NONSEQ and SEQ are served alike (interface specification, sections 2 and 7)"
