@@ -90,8 +90,10 @@ if {$mode in {high low}} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 $scan_mux_scan
     # scan_en at 0 holds every scan flop on its functional input, so the scan inputs
-    # reach nothing that these modes use.
-    set_false_path -from [get_ports scan_in*]
+    # reach nothing that these modes use. They keep a loose bound, as every crossing
+    # must, in place of the clk_scan to core bound, which their 1,250 ps budget misses.
+    set_max_delay -ignore_clock_latency 3000 -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
 } elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_mode]
     set_case_analysis 1 [get_ports scan_en]
