@@ -421,6 +421,30 @@ the outline at RTL freeze from the measured synthesis area in the same way. It r
 up to 0.54 um so that the height is a whole number of rows, and adds a margin of 2.16 um at the
 sides and 3.24 um at top and bottom.
 
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at commit 3db50bd, the last change that a failing test called for (the
+framing outputs of ``cry_out`` were unknown after power-on). From then on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit. Synthesis of the frozen
+RTL measures 10,167 um2 of standard cells (71,788 instances before scan and layout), so the
+outline at 48% starting utilization, 1.5 times taller than wide, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Cells and macros, 10,167 + 12,404
+     - 22,571 um2
+   * - Core at 48%, 22,571 / 0.48
+     - 47,024 um2
+   * - Core, rounded to sites and rows
+     - 177.12 x 265.68 um (47,057 um2)
+   * - Die, with the 2.16 um and 3.24 um margins
+     - 181.44 x 272.16 um (49,381 um2)
+
 The tall side carries the stream pins. Each of the west and east edges has two stream ports of
 604 and 608 pins and a forwarded clock, 1,213 pins in all, over 261.6 um. That is 0.22 um a pin,
 or 4.5 tracks of horizontal M4 (0.048 um pitch). Pins are spread over M4 and M6, so each layer
