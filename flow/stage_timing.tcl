@@ -24,6 +24,11 @@ if {$::env(PARASITICS) eq "extract"} {
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-4
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-4
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+    # The timer sees the extracted wires only once they are read back as SPEF.
+    set spef [file rootname $::env(REPORT)].spef
+    write_spef $spef
+    read_spef $spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

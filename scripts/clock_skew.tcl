@@ -86,6 +86,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+    # The timer sees the extracted wires only once they are read back as SPEF.
+    set spef [file rootname $::env(DEF)]_skew_${mode}_${corner}.spef
+    write_spef $spef
+    read_spef $spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
