@@ -16,7 +16,7 @@ $(error FLOW_HOME must name the layout flow's folder)
 endif
 export FLOW_HOME
 
-.PHONY: all synth synth-units floorplan place-gp place-dp place cts grt route final gds clock-skew \
+.PHONY: all synth synth-units floorplan place-gp place-dp place cts grt route final eco gds clock-skew \
         ci-flow check-flow check-floorplan picture equiv ci clean-flow
 
 all: place
@@ -30,7 +30,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 endef
 
-FLOW_INPUTS = $(SDC) $(wildcard flow/*.tcl) flow/config.mk tools/tools.mk
+# The ECO script is left out, so that a change to it redoes the ECO alone.
+FLOW_INPUTS = $(SDC) $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl)) flow/config.mk tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call stamp,$(RTL) $(SDC) tools/synth.tcl)
@@ -134,6 +135,20 @@ route: grt
 	$(MAKE) --no-print-directory $(RESULTS)/5_route.def
 
 final: route
+	$(ORFS) finish
+	$(MAKE) --no-print-directory $(REPORTS)/6_final_timing.txt
+
+# ECO
+# The ECO starts again from the routed database each time and writes the fill stage's
+# database, so the finishing stage makes 6_final.* and the GDS again from the repaired
+# layout. Its sessions and their logs stay in the ECO folder.
+ECO_WORK = $(FLOW_BUILD)/eco
+eco: final
+	mkdir -p $(ECO_WORK)
+	ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(RESULTS)/6_1_fill.odb ECO_WORK=$(ECO_WORK) \
+	    SESSION_EXE=$(PNR_EXE) THREADS=$(THREADS) $(PNR) flow/eco.tcl > $(ECO_WORK)/eco.log 2>&1 \
+	    || (tail -20 $(ECO_WORK)/eco.log; exit 1)
+	grep "^eco:" $(ECO_WORK)/eco.log
 	$(ORFS) finish
 	$(MAKE) --no-print-directory $(REPORTS)/6_final_timing.txt
 
