@@ -49,12 +49,21 @@ was not reached or the figure was not taken.
    * - route-0bc4dcb
      - 3db50bd (0bc4dcb flow)
      - routed, filled GDS
-     - -13.2 flow, met at sign-off
-     - -45.7 flow
-     - -40.6 FF flow; -2.1 FF shift at sign-off
+     - +9.2, met at sign-off
+     - 0
+     - -5.0 FF shift; -2.1 FF shift at sign-off
      - 0
      - 0 router; 453 deck markers (2 rules)
      - 25,650 um2, 55%
+   * - eco-copy
+     - 3db50bd (0bc4dcb flow, copy)
+     - post-route ECO on a copy
+     - +15.5
+     - 0
+     - +4.5 FF shift
+     - 0
+     - 0 router
+     - 2 delay cells added
 
 Records
 -------
@@ -63,6 +72,7 @@ Records
 - ``placement_holdback.rst``: runs place-a and place-b, where the holdback cluster moved east.
 - ``mutants.rst``: the mutants check, its survivors and the tests that now catch them.
 - ``route_0bc4dcb.rst``: the routed layout, the own checks and the first full sign-off run.
+- ``eco.rst``: the post-route ECO stage on a copy of that layout.
 - ``placement_5de779d.rst``: the placement of commit 5de779d, with its picture
   (``placement_5de779d.png``, drawn by ``make picture`` and reduced to 400 pixels with
   ImageMagick's ``convert -resize 400x -colors 64``).

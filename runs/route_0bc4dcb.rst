@@ -16,7 +16,11 @@ pixels with ImageMagick's ``convert -resize 400x -colors 64``).
 Timing of the flow
 ------------------
 
-Extracted parasitics, data endpoints, ps (``6_final_timing.txt``, ``flow/stage_timing.tcl``):
+The first reports of this run (``6_final_timing.txt``, and the skew script) were taken without
+wires: both scripts extracted parasitics but never read them back, which the layout tool only
+noted in its log. They read -13.2 ps of setup in high mode at SS, -40.6 ps of hold at FF and
+83.7 ps of skew. Both scripts now write the extraction as SPEF and read it (3e78970). With the wires, on the routed database of this run (5_route, data endpoints,
+ps):
 
 .. list-table::
    :header-rows: 1
@@ -27,26 +31,23 @@ Extracted parasitics, data endpoints, ps (``6_final_timing.txt``, ``flow/stage_t
      - Setup FF
      - Hold FF
    * - high
-     - -13.2 (TNS -45.7)
-     - -1.7
-     - +219.3
-     - -40.6
+     - +9.2
+     - +32.6
+     - +223.2
+     - +13.1
    * - low
-     - +374.7
-     - -1.7
-     - +408.3
-     - -40.6
+     - +262.2
+     - +32.6
+     - +403.9
+     - +13.1
    * - shift and capture
-     - +132.6
-     - -40.1
-     - +280.5
-     - -64.4
+     - +114.1
+     - +21.3
+     - +265.8
+     - -5.0
 
-The flow's own timer reads these from the flow SDC session. Sign-off's timer, one mode and
-corner a session with its own extraction, found only one hold miss in all (below), so the flow
-reports are pessimistic here; the difference was not traced.
-
-Clock tree (``make clock-skew STAGE=6_final``, ``scripts/clock_skew.tcl``, extracted, no OCV):
+Clock tree (``make clock-skew STAGE=6_final``, ``scripts/clock_skew.tcl`` with the extracted
+wires read back, no OCV):
 
 .. list-table::
    :header-rows: 1
@@ -56,13 +57,19 @@ Clock tree (``make clock-skew STAGE=6_final``, ``scripts/clock_skew.tcl``, extra
      - TT
      - FF
    * - high
-     - 83.7 / 297.0 ps (skew over 80)
-     - 62.3 / 224.8 ps
-     - 51.3 / 186.9 ps
+     - 86.1 / 389.7 ps (both over)
+     - 66.7 / 300.9 ps
+     - 57.7 / 255.1 ps
    * - low
-     - 84.5 / 308.4 ps (skew over 80)
-     - 62.6 / 232.9 ps
-     - 51.3 / 193.3 ps
+     - 87.0 / 387.2 ps (both over)
+     - 67.1 / 300.6 ps
+     - 57.7 / 255.9 ps
+
+The tree builder balanced the gated and always-on branches to within these figures, but the
+path from the clock pins through the muxes and root gates to the die centre and down the tree
+takes about 40 ps more than the 350 ps budget at SS. The late leaves lie behind the root gates.
+Meeting both figures needs faster trunks from the south pins to the root and a shallower tree
+below the gates (design review R8); no run has tried that yet.
 
 Global routing: 1,041,056 um of wire. Detailed routing: no router marker after the ECO round.
 Utilization after routing: 55% (25,650 um2 of cells, taps and macros over the core).
