@@ -55,9 +55,9 @@ was not reached or the figure was not taken.
      - 0
      - 0 router; 453 deck markers (2 rules)
      - 25,650 um2, 55%
-   * - eco-copy
-     - 3db50bd (0bc4dcb flow, copy)
-     - post-route ECO on a copy
+   * - eco-e12eb6a
+     - 3db50bd (e12eb6a flow)
+     - post-route ECO, routed and filled
      - +15.5
      - 0
      - +4.5 FF shift

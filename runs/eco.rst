@@ -1,9 +1,8 @@
-Post-route ECO on a copy of route-0bc4dcb
-=========================================
+Post-route ECO of route-0bc4dcb
+===============================
 
 The ECO stage (``flow/eco.tcl``, ``make eco``) was developed on a copy of the routed database
-of run route-0bc4dcb, outside the flow's own folder, with the same script that the make target
-calls. It found that the flow's timing reports had been made without wires (see
+of run route-0bc4dcb, outside the flow's own folder, and then run through make. It found that the flow's timing reports had been made without wires (see
 ``route_0bc4dcb.rst``), and it times each step with the extraction read back as SPEF.
 
 Data endpoints, worst slack in ps, extracted wires:
@@ -52,7 +51,10 @@ chain; the router left no marker. The skew step found no early leaf to delay, be
 leaves lie behind the root gates and the insertion at SS (390 ps) is already over its limit, so
 the skew stays at 86.1 ps in high mode.
 
-What was not done: an earlier revision of the script, which timed without wires, was the one run
-through ``make eco``; the final revision ran with the same variables from a script in the ECO
-folder. No sign-off run has read an ECO result, and the two port buffers that sign-off's
-electrical check asks for are not part of the stage yet.
+``make eco THREADS=8`` at e12eb6a then ran from synthesis through the final stage and the ECO
+in 9 min 37 s in the flow's own folder and gave the same figures: setup +15.5 ps in high mode at
+SS, hold +4.5 ps in shift and capture at FF, two delay cells, 30 nets rerouted, no router
+marker.
+
+What was not done: no sign-off run has read an ECO result, and the two port buffers that
+sign-off's electrical check asks for are not part of the stage yet.
