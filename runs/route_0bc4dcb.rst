@@ -128,6 +128,12 @@ Sign-off
                                     to u_decap.u_realigner.stage_data[69]/SI
     FAIL  drc          3 of 5       rule/M6.W.2: 389, rule/V7.M7.EN.1: 64 (107 of 532 windows)
 
+The clocks check gave no verdict: its timing sessions took 55 minutes each in high and low mode
+at SS, and the run was stopped 89 minutes in, with the shift and capture sessions still running.
+It stands in ``signoff/pending`` as a failure. The likely cause, not confirmed, is that
+``scan_mode`` gates the clock ahead of the ports' reference pins. The run was also started
+without ``--record``, so ``runs/signoff.csv`` is not written yet.
+
 Setup met in every mode at SS and FF. Static drop was 0.78% on VDD and 0.75% on VSS, fed over
 the M9 pin shapes; the bump model of the plan's power grid section is not yet given to the
 check as power sources, so that figure does not test design review R9.
