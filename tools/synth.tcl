@@ -21,7 +21,7 @@ read_liberty $libs
 
 # DFFHQx4 has no scan twin, and scan flops are swapped in after the floorplan.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-set_thread_count 4
+set_thread_count $::env(LAYOUT_THREADS)
 
 # SOURCES
 read_rtl -top saki_efe \

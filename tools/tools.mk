@@ -1,15 +1,19 @@
 # Command lines of the team's synthesis, layout, simulation and equivalence tools.
 # The project's Makefile includes this file and names only the variables below.
 
+# Every layout stage, synthesis to the ECO, runs at this one thread count, because
+# the placer and router can give another layout at another count. The checks' own
+# sessions use it too. THREADS is for the sign-off command alone.
+override LAYOUT_THREADS := 8
 THREADS ?= 4
 
-SYNTH      = gatesyn --threads $(THREADS)
-SYNTH_TCL  = gatesyn
+SYNTH      = gatesyn --threads $(LAYOUT_THREADS)
+SYNTH_TCL  = env LAYOUT_THREADS=$(LAYOUT_THREADS) gatesyn
 SYNTH_REF  = gatesyn ref
 SYNTH_UNITS_FLAGS =
 
 PNR_EXE    = $(shell command -v laypnr)
-PNR        = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+PNR        = $(PNR_EXE) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
 EQUIV      = eqcheck
 
@@ -28,6 +32,6 @@ ORFS_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 45 \
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
-    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" CTS_ARGS="$(ORFS_CTS_ARGS)" \
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" CTS_ARGS="$(ORFS_CTS_ARGS)" \
     SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
     -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
