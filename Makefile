@@ -55,12 +55,6 @@ synth-units: $(SYNTH_NETLIST)
 	$(SYNTH_TCL) tools/synth.tcl units $(SYNTH_DIR) $(SDC) $(RTL) > $(SYNTH_DIR)/units.log 2>&1
 	tclsh scripts/count_units.tcl $(SYNTH_DIR)/saki_efe_units.v | tee $(SYNTH_DIR)/units.rpt
 
-# FLOORPLAN
-$(FLOW_BUILD)/outline.mk: $(SYNTH_NETLIST) $(FLOW_BUILD)/layout_inputs.sha
-	NETLIST=$(SYNTH_NETLIST) OUTLINE_MK=$@ $(PNR) flow/outline.tcl > $(FLOW_BUILD)/outline.log 2>&1 \
-	    || (tail -20 $(FLOW_BUILD)/outline.log; exit 1)
-	cat $@
-
 # The flow's make is told that its netlist is never newer than its stages, so a new
 # netlist or layout setting clears the stages here.
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_BUILD)/layout_inputs.sha
@@ -72,7 +66,8 @@ $(RESULTS)/1_2_yosys.sdc: $(SDC)
 	mkdir -p $(RESULTS)
 	cp $< $@
 
-floorplan: $(FLOW_BUILD)/outline.mk $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+# FLOORPLAN
+floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
 	ODB=$(RESULTS)/2_floorplan.odb DEF=$(RESULTS)/2_floorplan.def $(PNR) flow/export.tcl
 
@@ -146,7 +141,7 @@ ECO_WORK = $(FLOW_BUILD)/eco
 eco: final
 	mkdir -p $(ECO_WORK)
 	ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(RESULTS)/6_1_fill.odb ECO_WORK=$(ECO_WORK) \
-	    SESSION_EXE=$(PNR_EXE) THREADS=$(THREADS) $(PNR) flow/eco.tcl > $(ECO_WORK)/eco.log 2>&1 \
+	    SESSION_EXE=$(PNR_EXE) THREADS=$(LAYOUT_THREADS) $(PNR) flow/eco.tcl > $(ECO_WORK)/eco.log 2>&1 \
 	    || (tail -20 $(ECO_WORK)/eco.log; exit 1)
 	grep "^eco:" $(ECO_WORK)/eco.log
 	$(ORFS) finish
@@ -202,4 +197,4 @@ ci:
 	$(MAKE) check-floorplan
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/outline.mk $(SYNTH_DIR)
+	rm -rf $(FLOW_BUILD)/orfs $(SYNTH_DIR)

@@ -416,10 +416,9 @@ from their LEF sizes.
      - 45,633
 
 With a core 1.5 times taller than wide, ``1.5 w^2 = 45,633 um2`` gives ``w = 174.4 um`` and
-``h = 261.6 um``. The macros take 27% of the core. The outline script (``flow/outline.tcl``) fixes
-the outline at RTL freeze from the measured synthesis area in the same way. It rounds the width
-up to 0.54 um so that the height is a whole number of rows, and adds a margin of 2.16 um at the
-sides and 3.24 um at top and bottom.
+``h = 261.6 um``. The macros take 27% of the core. At RTL freeze the outline was derived from the
+measured synthesis area in the same way, with the width rounded up to 0.54 um so that the height
+is a whole number of rows, and a margin of 2.16 um at the sides and 3.24 um at top and bottom.
 
 RTL freeze
 ^^^^^^^^^^
@@ -444,6 +443,12 @@ outline at 48% starting utilization, 1.5 times taller than wide, is:
      - 177.12 x 265.68 um (47,057 um2)
    * - Die, with the 2.16 um and 3.24 um margins
      - 181.44 x 272.16 um (49,381 um2)
+
+These die and core boxes are fixed values of the floorplan settings (``flow/config.mk``), so a
+later netlist change, an ECO's included, moves no placed object. ``make check-outline`` takes the
+area of the current synthesis and holds the fixed outline to 48% starting utilization within one
+point and to 1.5 times taller than wide. The sign-off limits carry the die area as a goal
+(48,900 to 49,400 um2).
 
 The tall side carries the stream pins. Each of the west and east edges has two stream ports of
 604 and 608 pins and a forwarded clock, 1,213 pins in all, over 261.6 um. That is 0.22 um a pin,

@@ -23,7 +23,10 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # FLOORPLAN
-include $(PROJECT_DIR)/build/flow/outline.mk
+# Outline of the frozen RTL (plan, RTL freeze): 48% starting utilization, 1.5 times
+# taller than wide. make check-outline holds it against every new synthesis.
+export DIE_AREA  = 0 0 181.440 272.160
+export CORE_AREA = 2.160 3.240 179.280 268.920
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 5
 export MACRO_ROWS_HALO_Y   = 5

@@ -41,9 +41,8 @@ set ratio [expr {double([$die dy]) / [$die dx]}]
 result outline [expr {abs($ratio - 1.5) < 0.005}] [format "die %.2f x %.2f um, height %.3f times the width" \
     [um [$die dx]] [um [$die dy]] $ratio]
 
-set outline [open $root/build/flow/outline.mk]
-regexp {cells ([0-9.]+) um2, macros ([0-9.]+) um2} [read $outline] -> synth_cells synth_macros
-close $outline
+source $root/scripts/synth_area.tcl
+lassign [synth_area $root/build/flow/synth/saki_efe.v] synth_cells synth_macros
 set start [expr {($synth_cells + $synth_macros) / $core_area}]
 result start_utilization [expr {$start > 0.47 && $start <= 0.48}] [format "%.1f%% of the core from the synthesized area" \
     [expr {100 * $start}]]

@@ -66,12 +66,14 @@ own-checks:
 
 # SIGN-OFF
 # From a clean checkout: the flow to the final layout, the sign-off command and then the
-# project's own checks. Each step runs even when one before it failed.
+# project's own checks. Each step runs even when one before it failed. SIGNOFF_FLAGS adds
+# options to the sign-off command (--release for a release run).
+SIGNOFF_FLAGS ?=
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(FLOW_TARGET) || failed="$$failed flow"; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) bump-sources || failed="$$failed bump-sources"; \
-	signoff run signoff/saki_efe.toml -j 8 --out build/signoff/saki_efe || failed="$$failed signoff"; \
+	signoff run signoff/saki_efe.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/saki_efe || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"

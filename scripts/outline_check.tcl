@@ -1,6 +1,7 @@
-# Outline and utilization of a DEF (DEF) against the floorplan targets. The synthesized
-# area is the one that build/flow/outline.mk was made from (OUTLINE_MK). START and RATIO
-# are the targets, START_MARGIN in points and RATIO_MARGIN in percent.
+# Outline and utilization of a DEF (DEF) against the floorplan targets. The outline is
+# the one fixed in flow/config.mk, and the starting utilization is taken from the
+# current synthesized netlist (NETLIST). START and RATIO are the targets, START_MARGIN
+# in points and RATIO_MARGIN in percent.
 set root [file normalize [file dirname [info script]]/..]
 set start_target [expr {[info exists ::env(START)] ? $::env(START) : 48.0}]
 set start_margin [expr {[info exists ::env(START_MARGIN)] ? $::env(START_MARGIN) : 1.0}]
@@ -29,17 +30,14 @@ if {![info exists ::env(DEF)] || ![file exists $::env(DEF)]} {
 }
 read_def $::env(DEF)
 
-set outline_mk [expr {[info exists ::env(OUTLINE_MK)] ? $::env(OUTLINE_MK) : "$root/build/flow/outline.mk"}]
-if {![file exists $outline_mk]} {
-    give_up "no $outline_mk"
+source $root/scripts/synth_area.tcl
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/build/flow/synth/saki_efe.v"}]
+if {![file exists $netlist]} {
+    give_up "no synthesized netlist $netlist"
 }
-set in [open $outline_mk]
-set text [read $in]
-close $in
-if {![regexp {cells ([0-9.]+) um2, macros ([0-9.]+) um2} $text -> synth_cells synth_macros] ||
-    ![regexp {DIE_AREA = ([-0-9. ]+)\n} $text -> planned_die] ||
-    ![regexp {CORE_AREA = ([-0-9. ]+)\n} $text -> planned_core]} {
-    give_up "$outline_mk holds no synthesized area, die or core"
+if {[catch {lassign [synth_area $netlist] synth_cells synth_macros} message] ||
+    [catch {lassign [fixed_outline $root/flow/config.mk] planned_die planned_core} message]} {
+    give_up $message
 }
 
 proc um {dbu} {
@@ -60,12 +58,12 @@ set core [$block getCoreArea]
 set core_area [area $core]
 set failed 0
 
-# PLANNED OUTLINE
-# The layout must carry the outline that was derived from the synthesized area.
+# FIXED OUTLINE
+# The layout must carry the outline of the floorplan settings.
 foreach {name planned box} [list die $planned_die $die core $planned_core $core] {
     foreach want $planned have [box_um $box] {
         if {abs($want - $have) > 0.001} {
-            puts "outline_check: $name is ([join [box_um $box] { }]) um, outline.mk gives ($planned)"
+            puts "outline_check: $name is ([join [box_um $box] { }]) um, flow/config.mk gives ($planned)"
             set failed 1
             break
         }
