@@ -477,34 +477,60 @@ Clock path budget
 =================
 
 The requirement is at most 350 ps of insertion delay and 80 ps of skew on ``clk_core``, from the
-clock ports, muxes and root gates included, in high and low mode. We split the 350 ps at SS:
+clock ports, muxes and root gates included, in high and low mode. The first plan gave 150 ps at
+SS to the path from the clock pin to the root gate output (port buffer, trunk from the south pins
+to the die centre, ``u_core_clk_mux``, ``u_core_scan_mux``, root gate, all SLVT) and 200 ps to the
+H-tree below it. On the routed layout the first part takes longer than four cell levels were
+estimated at. The clock reaches the core mux output at 78 ps in high mode (95 ps in low mode,
+whose pll_b trunk is longer), the scan mux output at 124 ps and the root gate outputs at 166 ps.
+Each gate level drives a trunk of double width and spacing, and takes 40 to 46 ps. The tree below
+the root gates is quicker than its share, at 146 ps.
+
+We therefore split the 350 ps anew from the measured figures:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 54
+   :widths: 40 14 14 14 18
 
    * - Segment
      - Budget
+     - high, SS
+     - low, SS
      - Contents
    * - Clock pin to root gate output
-     - 150 ps
-     - port buffer, trunk from the south pins to the die centre, ``u_core_clk_mux``,
-       ``u_core_scan_mux``, root gate, all SLVT
-   * - Root gate output to the flops
-     - 200 ps
+     - 190 ps
+     - 165.6 ps
+     - 181.7 ps
+     - port buffer, trunk, two muxes, root gate
+   * - Root gate output to the latest flop
+     - 160 ps
+     - 145.7 ps
+     - 145.7 ps
      - H-tree over one lane
    * - Total
      - 350 ps
-     - equal to the limit, so neither part has slack for the other
+     - 311.3 ps
+     - 327.4 ps
+     -
+   * - Margin left on the limit
+     -
+     - 38.7 ps
+     - 22.6 ps
+     -
 
-Four cell levels and about 134 um of trunk to the centre have to fit into the first 150 ps. The
-muxes and root gates therefore sit at the die centre, on the lane boundary, and the raw clocks run
-there from the south pins on M6 and M7 at double width and spacing. From the centre, each gated
-tree is an H-tree over its own lane of about 174 x 131 um, with trunks on M6 and M7 at double width
-and spacing. The always-on tree is small and is balanced to the gated trees.
+The figures are those of ``make clock-skew STAGE=6_final`` on the final layout (the layout of
+commit 3d42cf3, rebuilt unchanged by ``make signoff`` at the pinned thread count). Low mode keeps
+the smaller margin, so a change to the clock root or the trunks is checked in low mode first. A
+stronger port buffer or a shorter pll_b trunk would move the root gates under the old 150 ps, but
+each changes the placed clock root, and the whole path meets the limit in both modes as it is.
 
-The clock skew and insertion script measures both figures at SS, TT and FF in high and low mode,
-from the first full pass on, and signoff reports the clock latency.
+The muxes and root gates sit at the die centre, on the lane boundary, and the raw clocks run there
+from the south pins on M6 and M7 at double width and spacing. From the centre, each gated tree is
+an H-tree over its own lane of about 174 x 131 um, with trunks on M6 and M7 at double width and
+spacing. The always-on tree is small and is balanced to the gated trees.
+
+The clock skew and insertion script measures both figures and the root gate arrival at SS, TT and
+FF in high and low mode, from the first full pass on, and signoff reports the clock latency.
 
 
 Power grid

@@ -23,22 +23,28 @@ if {![info exists ::env(SKEW_CASE)]} {
                 puts "clock_skew: no result for $mode $corner"
                 exit 1
             }
+            if {![regexp {RESULT root ([-0-9.]+)} $output -> root_gate]} {
+                puts $output
+                puts "clock_skew: no root gate arrival for $mode $corner"
+                exit 1
+            }
             set skew [expr {$late - $early}]
             set verdict pass
             if {$skew > $skew_limit || $late > $insertion_limit} {
                 set verdict FAIL
                 incr misses
             }
-            lappend rows [list $mode $corner $early $late $skew $verdict]
+            lappend rows [list $mode $corner $root_gate $early $late $skew $verdict]
         }
     }
     unset ::env(SKEW_CASE)
 
-    puts [format "%-5s %-6s %10s %10s %8s  %s" mode corner "min (ps)" "max (ps)" "skew" result]
+    puts [format "%-5s %-6s %10s %10s %10s %8s  %s" mode corner "root (ps)" "min (ps)" "max (ps)" "skew" result]
     foreach row $rows {
-        puts [format "%-5s %-6s %10.1f %10.1f %8.1f  %s" {*}$row]
+        puts [format "%-5s %-6s %10.1f %10.1f %10.1f %8.1f  %s" {*}$row]
     }
     puts "limits: skew $skew_limit ps, insertion $insertion_limit ps, at register and macro clock pins, without OCV derates"
+    puts "root: the later root gate output, for the split of the clock path budget"
     if {$misses} {
         puts "clock_skew: $misses cases miss a limit"
         exit 1
@@ -104,3 +110,14 @@ if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency} $text -> ea
     error "clock_skew.tcl: no rise to rise latency for clk_core"
 }
 puts "RESULT latency $early $late"
+
+# Root gate outputs, the end of the first part of the clock path budget.
+set root_pins [get_pins {u_enc_cg.u_icg/GCLK u_dec_cg.u_icg/GCLK}]
+if {[llength $root_pins] != 2} {
+    error "clock_skew.tcl: root gate outputs not found"
+}
+set root_gate 0.0
+foreach pin $root_pins {
+    set root_gate [expr {max($root_gate, [get_property $pin arrival_max_rise])}]
+}
+puts "RESULT root $root_gate"
