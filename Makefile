@@ -17,7 +17,7 @@ endif
 export FLOW_HOME
 
 .PHONY: all synth synth-units floorplan place-gp place-dp place cts grt route final eco gds views clock-skew bump-sources \
-        ci-flow check-flow check-floorplan picture equiv ci clean-flow
+        ci-flow check-flow check-floorplan picture equiv ci clean-flow ir-offset
 
 all: place
 
@@ -169,6 +169,16 @@ views:
 # the floorplan. The file is committed, and signoff's configuration includes it.
 bump-sources: floorplan
 	python3 scripts/bump_sources.py $(RESULTS)/2_floorplan.def signoff/saki_efe.bumps.toml
+
+# The same bump array shifted by IR_SHIFT_Y um (negative: south), judged by the power
+# and ir checks alone. -2.5 um leaves the north edge 49.7 um from the last bump row, the
+# farthest that the 50 um pitch allows.
+IR_SHIFT_Y ?= -2.5
+ir-offset: floorplan
+	mkdir -p build/ir-offset
+	python3 scripts/bump_sources.py --shift-y $(IR_SHIFT_Y) $(RESULTS)/2_floorplan.def build/ir-offset/saki_efe.bumps.toml
+	signoff run signoff/saki_efe.toml -j $(THREADS) --only power,ir -D bumps=build/ir-offset/saki_efe.bumps.toml \
+	    --out build/signoff-ir-offset
 
 # CHECKS
 check-flow:

@@ -1,8 +1,9 @@
-include = ["signoff/saki_efe.limits.toml", "signoff/saki_efe.bumps.toml"]
+include = ["signoff/saki_efe.limits.toml", "$bumps"]
 design = "design.json"
 patience = 3
 
 [vars]
+bumps = "signoff/saki_efe.bumps.toml"   # the bump model's feed points: make ir-offset names another
 layout = "6_final"                  # a stage of the flow: -D layout=3_5_place_dp while working
 
 [files]
