@@ -1,69 +1,303 @@
 Integration notes
 =================
 
-Saki-EFE is delivered as one hard block, ``saki_efe``, of 181.44 x 272.16 um in ASAP7, with
-signals on M1 to M7 and its supply on M8 and M9. ``make views`` writes the hand-off views from
-the final layout into ``build/flow/views/``.
+Saki-EFE is delivered as one flat hard block, ``saki_efe``, of 181.44 x 272.16 um in ASAP7 at
+1.0 GHz. It frames ESP tunnel packets between the fabric on its west edge and the crypto cluster
+on its east edge, and software reaches it over AHB-Lite on the south edge. Signals are routed on
+M1 to M7, and M8 and M9 carry only the supply. The ports and registers are specified in
+``doc/interface.rst``. These notes cover what the top needs in order to place, clock, feed and
+test the block.
+
+Every figure below comes from the layout of commit 3d42cf3 (``runs/signoff_3d42cf3.rst``), unless
+it names another run.
 
 Views
 -----
 
-.. list-table::
-   :header-rows: 1
+``make views`` writes the hand-off views into ``build/flow/views/`` from the signed-off layout,
+which is the layout of commit 3d42cf3 (``runs/signoff_3d42cf3.rst``).
 
-   * - File
-     - Contents
-   * - ``saki_efe.gds``
-     - the layout, with the SRAM macros as empty cells (the kit's fakeram views have no layout)
-   * - ``saki_efe.lef``
-     - abstract: pins, and each used layer blocked over the die
-   * - ``saki_efe.v``
-     - the final netlist
-   * - ``saki_efe.spef``
-     - parasitics extracted from the final layout
-   * - ``saki_efe_MODE.sdc``
-     - the block's constraints for high, low and shift mode, as the timer read them
-   * - ``saki_efe_MODE_CORNER.lib``
-     - one timing model for each of high, low and shift at the slow and the fast corner
+============================  =====================================================================
+File                          Contents
+============================  =====================================================================
+``saki_efe.gds``              the layout, with the SRAM macros as empty cells because the kit's
+                              fakeram macros have no layout
+``saki_efe.lef``              abstract with pins and blockages
+``saki_efe.v``                the final netlist
+``saki_efe.spef``             parasitics extracted from the final layout
+``saki_efe_MODE.sdc``         the block's constraints for each mode, as the timer read them
+``saki_efe_MODE_CORNER.lib``  one timing model for each mode at ``slow`` (SS, 0.63 V, 100 C) and
+                              ``fast`` (FF, 0.77 V, 0 C)
+``views_*.log``               the log of each session and each read-back
+============================  =====================================================================
 
-Each timing model is written in a session of its own, so that no corner's delays leak into
-another's. The models leave out the block's own input driving cell (BUFx2_ASAP7_75t_R in the
-SDC), so the top must time its own drivers into the block's pins. Exceptions with ``-through``
-or ``-to`` are left out of the models, which makes them slightly pessimistic.
+The modes are ``high``, ``low``, ``shift`` and ``capture``. Each model is written in a session of
+its own, one mode and one corner at a time, so that no corner's delays leak into another model.
+Each model carries only the clock source of its mode (``fab_clk`` is timed from ``pll_a`` in the
+high model, from ``pll_b`` in the low model and from ``clk_scan`` in the test models), so the top
+picks the model that matches its own mode. ``make views`` then reads each SDC and each model back
+in a fresh timing session, the SDC against the written netlist, and fails on any warning or error.
 
-Pins and placement
+The SDC drives every input with ``BUFx2_ASAP7_75t_R``. That driving cell is left out of the
+models, so the top times its own drivers into the block's pins.
+
+Pins and blockages
 ------------------
 
-Fabric ports (``fab_``) are on the west edge, crypto ports (``cry_``) on the east edge, and the
-AHB, clock, reset and test pins in a band at the middle of the south edge. The north edge has no
-pins. The crypto cluster is expected to abut the east edge (380 ps budget each way).
-``fab_clk`` and ``cry_clk`` leave the block beside their ports. They carry ``clk_core`` after the
-scan mux, so the neighbours' interface registers must be clocked from them.
+``flow/pins.tcl`` sets the span of each group along its edge. The layer and the span actually
+used are read from ``saki_efe.lef`` of the 3d42cf3 layout. Spans are in um from the die's
+south-west corner.
+
+===================  =================================================  =====  ===============  =============
+Edge                 Ports                                              Layer  Span set         Span used
+===================  =================================================  =====  ===============  =============
+West, north half     ``fab_in_*`` (604 pins)                            M4     y 138.08-270.16  138.16-270.16
+West, lane boundary  ``fab_clk``                                        M4     y 135.08-137.08  137.00
+West, south half     ``fab_out_*`` (608 pins)                           M4     y 2.00-134.08    2.03-79.50
+East, north half     ``cry_out_*`` (608 pins)                           M4     y 138.08-270.16  138.16-196.43
+East, lane boundary  ``cry_clk``                                        M4     y 135.08-137.08  135.08
+East, south half     ``cry_in_*`` (604 pins)                            M4     y 2.00-134.08    2.03-130.96
+South, middle        ``pll_a``, ``pll_b``, ``clk_fab``, ``clk_scan``    M5     x 87.72-93.72    93.42-93.71
+South, band          resets, ``ahb_*`` (87 pins), ``scan_*`` (34 pins)  M5     x 54.43-127.01   54.44-126.92
+North                none
+===================  =================================================  =====  ===============  =============
+
+``fab_clk`` and ``cry_clk`` are forwarded clocks. Each sits on the lane boundary between the two
+stream ports of its edge, and the neighbour on that edge clocks its port registers from it.
+
+The supply pins are the M9 straps, 29 for VDD and 30 for VSS. They are 2.0 um wide on a 6.0 um
+pitch per net and run from y 3.23 to 268.93 um.
+
+The abstract is written with ``write_abstract_lef -bloat_occupied_layers``. Each of M1 to M9, and
+each threshold-voltage layer, is blocked by one rectangle over the whole die. The pin shapes lie
+at the die edge inside that blockage. The top therefore reaches a signal pin only from outside the
+die on the pin's own layer, and routes nothing over the block.
 
 Clocks
 ------
 
-The clock root is at the die centre. From the clock pins, ``clk_core`` reaches the registers in
-313 ps at SS, with 44.6 ps of skew over the block and 29.7 ps among its port registers
-(sign-off's figures on the layout of 3d42cf3). The port budgets of the SDC count from the mean
-arrival at the port registers. The forwarded clocks are built to leave the block 15 ps ahead
-of the registers' median arrival, so a neighbour clocked from them sees the budgets as
-specified.
+The clock root sits at the die centre. ``clk_core`` is made inside the block by a glitch-free mux
+of ``pll_a`` and ``pll_b``, followed by a second mux that puts ``clk_scan`` on the core trees in
+test. ``fab_clk`` and ``cry_clk`` are taken after that scan mux and before the idle gates, so idle
+gating never stops them. Sign-off measured 313.0 ps of clock latency and 44.6 ps of skew.
 
-Supply
+========================  ===============  ========  ====================  ====================  =====================
+Clock                     Source           Period    high                  low                   shift, capture
+========================  ===============  ========  ====================  ====================  =====================
+``pll_a``                 port             1.0 ns    drives ``clk_core``   core mux only         core mux only
+``pll_b``                 port             1.6 ns    core mux only         drives ``clk_core``   core mux only
+``clk_core``              core mux output  master's  of ``pll_a``          of ``pll_b``          not defined
+``clk_fab``               port             2.5 ns    fab tree, AHB         fab tree, AHB         fab scan mux only
+``clk_scan``              port             10 ns     scan muxes and ports  scan muxes and ports  both trees, all ports
+``fab_clk``, ``cry_clk``  output ports     master's  of ``clk_core``       of ``clk_core``       of ``clk_scan``
+========================  ===============  ========  ====================  ====================  =====================
+
+``pll_a``, ``pll_b``, ``clk_fab`` and ``clk_scan`` are asynchronous to each other. Setup
+uncertainty is 3% of each period and hold uncertainty 8 ps. Cells and wires are derated by 5%,
+and the macros by 10%.
+
+The port budgets below are the external part of each port path, in ps. They count from the mean
+clock arrival at the block's own port registers. The minimum external delay is 0 on every port.
+
+==================================  =================================  =========  ==============
+Ports                               Clock at the top                   high, low  shift, capture
+==================================  =================================  =========  ==============
+``fab_in_*``, ``fab_out_*`` (west)  ``fab_clk``                        500        1,250
+``cry_in_*``, ``cry_out_*`` (east)  ``cry_clk``                        380        1,250
+``ahb_*`` (south)                   ``clk_fab``, ``clk_scan`` in test  1,250      1,250
+``scan_*`` (south)                  ``clk_scan``                       1,250      1,250
+==================================  =================================  =========  ==============
+
+The neighbours' interface registers must be clocked from ``fab_clk`` and ``cry_clk``. At the top
+they are timed against generated clocks on those pins, which the models time from the mode's
+source. ``fab_clk`` and ``cry_clk`` leave the always-on branch 15 ps ahead of its registers'
+median arrival, to keep the block's outputs clear of hold repair.
+
+The top carries these constraints for the block:
+
+- The four source clocks on their pins, with the periods above.
+- ``fab_clk`` and ``cry_clk`` as combinational generated clocks on the block's output pins, with
+  the mode's source as master.
+- ``set_clock_groups -asynchronous`` between ``pll_a``, ``pll_b``, ``clk_fab`` and ``clk_scan``,
+  with each generated clock in the group of its master. The block's own crossings all land on
+  two-flop synchronizers or on handshake-qualified data. They are bounded inside the block by a
+  maximum delay of one capture period with no hold check, and no top-level path runs through
+  them.
+- Case analysis per mode on ``scan_mode`` and ``scan_en``: 0 and 0 in high and low, 1 and 1 in
+  shift, 1 and 0 in capture. The case values on the muxes inside the block are already in each
+  model.
+- The resets as asynchronous inputs. The block's SDC gives each pin 1,250 ps after its domain
+  clock and bounds the whole path to the first synchronizer stage to 2,250 ps, with no hold
+  check.
+
+The block's SDC has no multicycle path. Its only false paths are the hold checks on the crossings
+and resets named above, and on ``scan_in`` in the functional modes, where ``scan_en`` at 0 keeps
+every scan input unused. It also puts an output delay on ``fab_clk`` and ``cry_clk``, so that no
+output is left unconstrained. A timer then checks the clock waveform on those pins as data, which
+gives the worst setup slack of the model sessions (-297.5 ps in ``views_high:slow.log``). The
+top must not carry these output delays.
+
+Resets
 ------
 
-VDD and VSS are block pins on the M9 straps, 2.0 um wide on a 6.0 um pitch per net. The block
-was signed off with bumps of 16 um on a 50 um pitch, VDD bumps at 25 um plus multiples of 50 um
-from the south-west corner and VSS 25 um east of them, each feeding the straps under it
-(``signoff/saki_efe.bumps.toml``). It then drops 1.28% at 114.9 mW, against the 2% limit. A
-bump array with another offset must be checked at the top, because the drop grows with the
-distance from the north edge, where the sequence-number macros sit, to the nearest bump row.
+Both reset pins are asynchronous and active low. Each domain leaves reset through a two-flop
+synchronizer. Let ``e0`` be the first rising edge of the domain's clock that samples the pin high.
+The domain leaves reset at ``e2``. A stream transfer or an AHB address phase sampled at ``e2`` or
+later is served, and one sampled at ``e0`` or ``e1`` is not accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - Reset
+     - What the ports show
+     - First transfer accepted
+   * - Power-on, both pins low together
+     - Asserted at once, with or without a running clock. Stream ``tvalid`` and ``tready`` are low,
+       and the AHB slave answers as in a fab reset. The clock mux comes up on ``pll_b``, so
+       ``fab_clk`` and ``cry_clk`` run at 1.6 ns.
+     - AHB address phase at ``e2`` of ``clk_fab``. Ingress ``tready`` rises within 8
+       ``clk_core`` cycles after ``e0``.
+   * - Core reset alone
+     - Stream transfers at the first two ``clk_core`` edges that sample the pin low are still
+       taken. From the third edge on, ``tvalid`` and ``tready`` of all four stream ports are low.
+       ``fab_clk`` and ``cry_clk`` keep running. The AHB slave works, and ``CTRL`` and ``MODE``
+       writes act after release.
+     - Ingress ``tready`` rises within 8 ``clk_core`` cycles after ``e0``. Each ingress drops
+       segments until the next ``tsop``, and an output that was inside a packet sends one closing
+       segment with ``ABORTED`` before any new packet.
+   * - Fab reset alone
+     - The AHB slave answers every transfer with ``ahb_hreadyout`` 1, OKAY and ``ahb_hrdata`` 0,
+       and writes nothing. ``ahb_irq`` is 0. Streams, ``clk_core`` and a running mode switch go
+       on.
+     - AHB address phase at ``e2`` of ``clk_fab``. ``CTRL`` returns to 0x3, so a direction that
+       software had closed opens again.
+
+The exact cycle in which ingress ``tready`` rises is not specified beyond the 8-cycle bound, and
+the ``core_reset`` bench run checks only that bound. No minimum length of the power-on pulse is
+specified. The benches hold it 40 ns and the four-state reset check 100 ns, both with the clocks
+running.
+
+Mode switch
+-----------
+
+The block comes out of power-on in low mode on ``pll_b``. Software switches modes as follows:
+
+1. Write ``MODE.HIGH`` (0x008, bit 0), 1 for high mode and 0 for low mode. ``MODE_STATUS.SWITCHING``
+   (0x00C, bit 1) reads 1 from the next transfer, and ``MODE`` writes are ignored until it falls.
+2. Wait for ``SWITCHING`` to fall, by polling or on ``SWITCH_DONE`` and ``SWITCH_FAILED``
+   (``IRQ_STATUS`` bits 1 and 2, enabled in ``IRQ_ENABLE``).
+3. Read ``MODE_STATUS``. ``CURRENT`` (bit 0) holds the mode in use, and ``FAILED`` (bit 2) is set
+   when the new clock did not come.
+
+Both ingress ports close at their next packet boundary, and the packets already taken are sent
+out on the old clock. This drain has no time limit and waits for the neighbours to take the
+outputs. Once both paths hold no packet and 8 core cycles have passed with the ingress closed,
+the mux changes its select. If the new clock's enable does not come back within 64 ``clk_fab``
+cycles (160 ns), the select returns to the old clock and ``FAILED`` is set. This is what a 200G
+part, whose ``pll_a`` is off, does when software asks for high mode.
+
+While a switch runs:
+
+- Ingress ``tready`` is low from the close until the ports reopen, and the outputs carry only the
+  drained packets.
+- ``clk_core``, and with it ``fab_clk`` and ``cry_clk``, stops low for a while and then runs from
+  the new source. No high or low phase is shorter than 500 ps.
+- The AHB slave works throughout, because ``clk_fab`` never stops. A ``CTRL`` write takes effect
+  when the ports reopen.
+
+``make check-mode-switch-netlist`` on the final netlist of the 3d42cf3 layout passed, with no
+packet lost. The 400G run checked 852 encap and 848 decap packets with a shortest ``clk_core``
+phase of 500.0 ps. The 200G run, with ``pll_a`` never started, checked 476 and 476 packets with a
+shortest phase of 800.0 ps. No run has measured how long a switch takes. The time-out bounds the
+step from the select change to the status, and the drain before it is unbounded.
+
+Power and supply
+----------------
+
+====================================  ===================================  ==========================
+Figure                                Value                                Run (3d42cf3 layout)
+====================================  ===================================  ==========================
+Power at the workload                 114.9 mW, of which macros 77.6 mW    sign-off
+Standard cells, full load and idle    52.717 mW and 3.247 mW (6.16%)       ``make check-idle-power``
+Macros, full load and idle            34.454 mW and 12.049 mW              ``make check-idle-power``
+====================================  ===================================  ==========================
+
+The idle check runs at TT on the final SPEF. The two runs are separate power analyses, so their
+figures are not to be added or compared line by line. Sign-off's macro figure is what the macros'
+typical Liberty models give (27.6 mW) plus the power that the requirements assume for each macro
+(5 mW for each 256x128, 6 mW for each 64x256 and 3 mW for each two-port file, 50 mW in all),
+which the limits add to every instance.
+
+The static drop was computed for a bump model that follows the plan (Power grid). The bumps are
+16 um wide on a 50 um pitch. VDD bumps sit at 25 um plus multiples of 50 um from the die's
+south-west corner, and VSS bumps 25 um east of them. Each bump feeds the M9 straps of its net
+under it, at points 4 um apart along its width (``signoff/saki_efe.bumps.toml``, written by
+``scripts/bump_sources.py``). The top bump row then lies 47 um from the north edge, where the
+sequence-number macros sit.
+
+The limit is 2% of the 0.7 V supply on each rail. The drop in the chip's own grid and package adds
+to the block's drop, so the chip must stay within the remainder.
+
+=====  ======================  =================
+Rail   Block, from its bumps   Left for the chip
+=====  ======================  =================
+VDD    8.6 mV (1.23%)          5.4 mV (0.77%)
+VSS    8.9 mV (1.28%)          5.1 mV (0.72%)
+=====  ======================  =================
+
+The block's figure holds for this one offset of the bump array. The drop grows with the distance
+from the north edge to the nearest bump row.
+
+**Not run yet:** the IR check at the bump-array offset that puts the north edge farthest from a
+bump row.
 
 Test
 ----
 
-Scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted by ``clk_scan`` with
-``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` at 1 and ``scan_en`` at 0 is capture mode.
-The chains invert, because the kit's scan flop has only an inverted output. Their lengths and
-order stand in ``build/flow/scan_chains.tsv``.
+Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. No chain
+crosses between the core trees and the fab tree. The chains below are those of the 3d42cf3 layout
+(``build/flow/scan_chains.tsv``), with 16,358 scan flops in all.
+
+==========================  =====  ======  =======
+Chains                      Tree   Length  Inverts
+==========================  =====  ======  =======
+0 to 3, 5 to 8, 10 to 13    core   1,048   no
+4, 9, 14                    core   1,049   yes
+15                          fab    635     yes
+==========================  =====  ======  =======
+
+The kit's scan flop (SDFH) has only an inverted output, so every flop passes its scan input on
+inverted and a chain of odd length inverts the data. Each ``scan_out`` bit is ANDed with
+``scan_mode``, so it is 0 in the functional modes.
+
+ATPG must hold the following:
+
+- ``scan_mode`` at 1 throughout, with ``scan_en`` at 1 to shift and 0 to capture.
+- ``clk_scan`` at 100 MHz as the only test clock, on both trees in shift and capture. The
+  functional clocks may run or be stopped. The scan mux overrides a stopped functional clock
+  after 8 ``clk_scan`` cycles. ``make check-scan-shift`` powered on, waited 30 ``clk_scan``
+  cycles, and shifted all chains clean with the functional clocks running and stopped.
+- Both reset pins high after a power-on. The interface does not specify this, and the shift
+  check held them so.
+- The 61 flops off the chains as non-scan cells. They are the synchronizers and the flops of the
+  three clock muxes (``u_core_clk_mux``, ``u_core_scan_mux``, ``u_fab_scan_mux``).
+
+Capture is timed at SS and FF like the other modes, and paths between the core and fab trees are
+timed as one clock only in capture.
+
+What the views and the sign-off leave out
+-----------------------------------------
+
+- The SRAM macros have typical timing views only. Paths and power through them are estimates.
+- The models leave out exceptions with ``-through`` or ``-to``, so they can be tighter than the
+  block. Both corners' models are built on the one SPEF of the final layout.
+- No run has compared the models with the block's own timing.
+- The DRC deck ran on 107 of the die's 532 windows. It found no marker in a judged rule, and
+  52,716 markers in 15 rules that stock blocks break too.
+- Sign-off's comparison of the netlist with the RTL is not a full proof. 16 of its 52,420 compare
+  points rest on 20,000 random cycles, and it compares with ``scan_en`` and ``scan_mode`` at 0
+  only.
+- Not run: signal integrity (crosstalk), electromigration, dynamic drop, antenna (the kit has no
+  antenna rules), ATPG and fault coverage, a power-on with the clocks stopped during the reset,
+  and the IR check at any other bump-array offset.

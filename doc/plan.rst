@@ -452,8 +452,9 @@ point and to 1.5 times taller than wide. The sign-off limits carry the die area 
 
 The tall side carries the stream pins. Each of the west and east edges has two stream ports of
 604 and 608 pins and a forwarded clock, 1,213 pins in all, over 261.6 um. That is 0.22 um a pin,
-or 4.5 tracks of horizontal M4 (0.048 um pitch). Pins are spread over M4 and M6, so each layer
-keeps more than 9 tracks a pin. Each port takes one half of the edge, encap in the north and
+or 4.5 tracks of horizontal M4 (0.048 um pitch). The pin placer puts every west and east pin on
+M4 and every south pin on M5, which the pin spacing allows, so the stream pins need no second
+layer. Each port takes one half of the edge, encap in the north and
 decap in the south, with the forwarded clock on the lane boundary. The south edge has 127 pins.
 
 Macros
