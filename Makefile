@@ -17,7 +17,7 @@ endif
 export FLOW_HOME
 
 .PHONY: all synth synth-units floorplan place-gp place-dp place cts grt route final eco gds views clock-skew bump-sources \
-        ci-flow check-flow check-floorplan picture equiv ci clean-flow ir-offset
+        ci-flow check-flow check-floorplan picture picture-units equiv ci clean-flow ir-offset
 
 all: place
 
@@ -151,17 +151,30 @@ gds: final
 
 # HAND-OFF VIEWS
 # Abstract LEF, netlist, SPEF, GDS, one SDC per mode and a Liberty model per mode and
-# corner, from the final layout.
+# corner, from the final layout. Each SDC and model is then read back in a fresh
+# session of the open timer, the SDC against the written netlist, and any warning, error
+# or missing view fails the target.
 VIEWS_DIR = $(FLOW_BUILD)/views
+VIEW_MODES = high low shift capture
+TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(mode):sdc $(mode):slow $(mode):fast)
 views:
 	mkdir -p $(VIEWS_DIR)
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/saki_efe.gds
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/saki_efe.spef
-	for step in lef high:sdc low:sdc shift:sdc high:slow high:fast low:slow low:fast shift:slow shift:fast; do \
+	for step in lef $(TIMING_VIEWS); do \
 	    VIEW_STEP=$$step ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) \
 	        PROJECT_SDC=$(SDC) $(PNR) scripts/views.tcl > $(VIEWS_DIR)/views_$$step.log 2>&1 \
 	        || { tail -20 $(VIEWS_DIR)/views_$$step.log; exit 1; }; \
 	done
+	status=0; \
+	for view in $(TIMING_VIEWS); do \
+	    log=$(VIEWS_DIR)/views_check_$$view.log; \
+	    VIEW=$$view VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) scripts/views_check.tcl > $$log 2>&1; \
+	    code=$$?; \
+	    grep "^view " $$log || echo "view $$view FAIL, no result"; \
+	    if [ $$code -ne 0 ] || ! grep -q "^view .* PASS," $$log; then echo "  exit $$code, see $$log"; status=1; fi; \
+	done; \
+	exit $$status
 	ls $(VIEWS_DIR)
 
 # IR FEED POINTS
@@ -188,6 +201,10 @@ check-floorplan:
 	DEF=$(or $(DEF),$(RESULTS)/3_5_place_dp.def) $(OPENROAD) scripts/check_floorplan.tcl
 
 ci-flow: place-gp check-flow
+
+# The README picture: macros labelled and cells coloured by unit, without wires.
+picture-units:
+	DEF=$(or $(DEF),$(RESULTS)/6_final.def) PNG=$(or $(PNG),$(FLOW_BUILD)/units.png) python3 scripts/picture_units.py
 
 picture:
 	DEF=$(or $(DEF),$(RESULTS)/3_6_place_repair_timing.def) PNG=$(FLOW_BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
