@@ -147,3 +147,61 @@ reason = "blocks the functional clock at the scan mux output gate only after eig
 what = "unread_input"
 names = ["fab_in_tkeep", "cry_in_tkeep", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "the declared length decides which input bytes belong to a packet, so tkeep is not read; only word transfers exist, and NONSEQ and SEQ are served alike (interface specification, sections 2 and 7)"
+
+# FAULTS
+# Each command names the bad copy under build/faults only where the fault's build made
+# it, because the same command must also pass on a clean copy of the project.
+
+# Layout checks
+[[fault]]
+name = "slvt_everywhere"
+build = "sh tests/cases/faults/slvt_swap.sh"
+command = "make check-slvt $(test -f build/faults/slvt/6_final.def && echo CHECK_DEF=build/faults/slvt/6_final.def)"
+says = "CHECK slvt_share 100.00%"
+needs = ["build/flow/orfs/results/asap7/saki_efe/base/6_final.def"]
+
+[[fault]]
+name = "square_outline"
+patch = "tests/cases/faults/square_outline.patch"
+command = "make check-outline"
+says = "flow/config.mk gives (0 0 222.480 222.480)"
+needs = ["build/flow/orfs/results/asap7/saki_efe/base/6_final.def", "build/flow/synth/saki_efe.v"]
+
+[[fault]]
+name = "encap_tree_rvt"
+build = "sh tests/cases/faults/clock_tree_rvt.sh"
+command = "make check-clock-skew $(test -f build/faults/clock_skew/6_final.def && echo RESULTS=build/faults/clock_skew)"
+says = "cases miss a limit"
+needs = ["build/flow/orfs/results/asap7/saki_efe/base/6_final.def"]
+release = true
+
+# Netlist simulations
+[[fault]]
+name = "error_first_open"
+build = "sh tests/cases/faults/reset_open_d.sh"
+command = "make check-reset-x $(test -f build/faults/reset_x/6_final.v && echo CHECK_NETLIST=build/faults/reset_x/6_final.v)"
+says = "unknown ahb_hreadyout ahb_hresp"
+needs = ["build/flow/orfs/results/asap7/saki_efe/base/6_final.v"]
+
+[[fault]]
+name = "scan_in_crossed"
+build = "sh tests/cases/faults/scan_crossed_input.sh"
+command = "make check-scan-shift $(test -f build/faults/scan_shift/6_final.v && echo CHECK_NETLIST=build/faults/scan_shift/6_final.v)"
+says = "ERROR: chain 5,"
+needs = ["build/flow/orfs/results/asap7/saki_efe/base/6_final.v"]
+
+[[fault]]
+name = "encap_gate_held_on"
+build = "sh tests/cases/faults/idle_gate_on.sh"
+command = "make check-idle-power $(test -f build/faults/idle_power/6_final.v && echo CHECK_NETLIST=build/faults/idle_power/6_final.v)"
+says = "a root gate toggles in the idle window"
+needs = ["build/flow/orfs/results/asap7/saki_efe/base/6_final.v", "build/flow/orfs/results/asap7/saki_efe/base/6_final.def",
+         "build/flow/orfs/results/asap7/saki_efe/base/6_final.spef"]
+release = true
+
+[[fault]]
+name = "core_mux_both_clocks"
+build = "sh tests/cases/faults/clock_mux_both.sh"
+command = "make check-mode-switch-netlist $(test -f build/faults/mode_switch/6_final.v && echo CHECK_NETLIST=build/faults/mode_switch/6_final.v)"
+says = "mode switch 400g: FAIL"
+needs = ["build/flow/orfs/results/asap7/saki_efe/base/6_final.v"]
