@@ -93,7 +93,8 @@
       "+test=backpressure",
       "+test=idle_wake",
       "+test=events",
-      "+test=low_mode"
+      "+test=low_mode",
+      "+test=corner_cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -246,11 +246,13 @@ VDD    8.6 mV (1.23%)          5.4 mV (0.77%)
 VSS    8.9 mV (1.28%)          5.1 mV (0.72%)
 =====  ======================  =================
 
-The block's figure holds for this one offset of the bump array. The drop grows with the distance
-from the north edge to the nearest bump row.
-
-**Not run yet:** the IR check at the bump-array offset that puts the north edge farthest from a
-bump row.
+The drop grows with the distance from the north edge to the nearest bump row. ``make
+ir-offset`` shifts the whole array 2.5 um south, which leaves the north edge 49.7 um from the top
+row, the farthest that the 50 um pitch allows, and runs the power and ir checks alone on it. On
+the same layout it gave 9.18 mV (1.31%) on VDD and 9.51 mV (1.36%) on VSS, both at the
+sequence-number macro ``u_encap.u_seq_pipe.u_seq_ram0``, so the block holds its share at either
+offset. The top should budget the larger figure, 1.36%, for the block, which leaves 0.64% for
+the chip. Shifts of the array east or west have not been run.
 
 Test
 ----
@@ -300,4 +302,5 @@ What the views and the sign-off leave out
   only.
 - Not run: signal integrity (crosstalk), electromigration, dynamic drop, antenna (the kit has no
   antenna rules), ATPG and fault coverage, a power-on with the clocks stopped during the reset,
-  and the IR check at any other bump-array offset.
+  and the IR check at bump-array offsets other than the two above, or with the bumps shifted
+  east or west.

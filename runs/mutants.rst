@@ -83,3 +83,198 @@ Four survive, for these reasons:
 - 18: while a decap packet is inside the path, ``fab_out_tvalid`` or the ingress's in-packet
   flag covers every cycle, and the path's latency is below the 32 idle cycles, so the gate and
   the drain never depend on ``busy_o`` alone.
+
+Second and third draws
+----------------------
+
+The mutants check draws its mutants at random. On the layout and bench of cd222a1 we drew twice
+more, with ``signoff run signoff/saki_efe.toml --only mutants,drc,rtl --seed 2`` and ``--seed 3``
+(each into a folder of its own). Both draws failed the check over all modules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - seed 2, bench of cd222a1
+     - 24 of 30 (80%), FAIL
+     - 18 of 20 (90%), one proved equivalent by the check
+   * - seed 3, bench of cd222a1
+     - 24 of 30 (80%), FAIL
+     - 15 of 20 (75%)
+
+The survivors of the second draw, with the tests that now catch them or the reason they survive
+(numbers are those of the seed 2 draw):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What a test must show, or why it survives
+   * - 1
+     - ``trailer_add.sv:101``, bit 0 of the pad count stuck at 0 in the next header decoder of
+       segment byte 16
+     - nothing: the next header always falls on a segment byte that is 3 mod 4 (interface,
+       section 3), so that decoder is never true, in the RTL or the mutant
+   * - 3
+     - ``enc_ingress.sv:487``, a fill decoded as inside a packet in the predicted ingress state
+     - nothing: the prediction differs only for a ``fab_in`` transfer during a fill, and
+       ``tready`` is low then (interface, sections 2 and 5)
+   * - 12
+     - ``seq_pipe.sv:136``, sequence write stage valid in every cycle out of core reset
+     - whether a packet dropped by a core reset in the sequence read stage used a number, which
+       section 8 leaves free (as mutant 0 of the first draw)
+   * - 13
+     - ``mode_ctrl.sv:54``, switch time-out compared with 96 instead of 64
+     - a switch whose new clock never comes stops the core clock for 64 to 72 ``clk_fab``
+       cycles, and ``MODE_STATUS.FAILED`` reads 1 within 72 cycles of the stop
+   * - 14
+     - ``clk_scan_mux.sv:55``, bit 3 of the scan mux wait counter's next count stuck at 1
+     - nothing: the counter runs 0, 9 to 15, 8 instead of 0 to 8, so the override of a stopped
+       functional clock comes on the same ``clk_scan`` edge
+   * - 16
+     - ``sram_sp_64x256.sv:11``, address bit 4 of the low macro of holdback bank 1 stuck at 0
+     - a long decap packet behind a ``fab_out`` stall fills the holdback past 32 segments and
+       leaves intact
+   * - 90 (control)
+     - ``trailer_strip.sv:262``, the trailer check always takes the parser's descriptor outputs
+     - nothing: at every trailer check those outputs still hold the packet's own descriptor
+   * - 97 (control)
+     - ``idle_ctrl.sv:87``, decap idle counter not cleared by ``cry_in_tvalid``
+     - ``cry_in_tready`` stays high for 32 cycles after the last of a burst of stray segments
+
+Three new tests catch them (they share one bench run, ``corner_cases``, as described below):
+
+- ``mode_clock`` (13): three switches whose new clock never comes, to high mode with ``pll_a``
+  stopped (twice, the second with ``clk_fab`` shifted against ``pll_b``) and to low mode with
+  ``pll_b`` stopped. The core clock must stop for 64 to 72 ``clk_fab`` cycles, and ``FAILED``
+  must first read 1 between 56 and 72 cycles after the stop (interface, section 9). The allowance
+  of 8 cycles is the bench's own figure for the mux enables and the status synchronizers. On the
+  mutant the stop lasts 97.9 cycles.
+- ``decap_holdback`` (16, 97): ``fab_out`` is stalled for 100 cycles under one 9,000-byte packet
+  in each outer format, then for 120 cycles under four 1,500-byte packets, and ``cry_in`` must
+  take at least 64 segments during each stall (plan, Pipelines, Decap). The scoreboard checks every
+  byte. Then 48 back-to-back stray segments go to each ingress port, followed by the idle close
+  check of ``idle_wake``.
+- ``encap_fields`` sends 64 consecutive inner lengths in every outer format and packets cut short
+  or run past their declared length, takes each ``cry_out`` packet apart at the port (pad, pad
+  length, next header, ICV slot, a length that is a multiple of 4), and checks that the next
+  header reached all 16 allowed segment positions in each format. It catches none of the second
+  draw's encap survivors, which are equivalent or left free, but it shows that the trailer is
+  right at every position those mutants touch.
+
+Evidence for the survivors, from scratch runs that are not part of the bench:
+
+- 1 and 3: a probe over all bench runs saw 3,074 trailer pushes (1,207 with odd pads) with no
+  next header off 3 mod 4, and 18 fill cycles with no ``fab_in`` transfer in them.
+- 12: a reset swept over the packet's first cycles put a core reset on a packet in the sequence
+  read stage once, where the next packet of that SA took the last number plus 1 on the RTL and
+  plus 2 on the mutant. Section 8 allows both.
+- 14: the clean and mutated ``clk_scan_mux`` were proven to give the same clock outputs from a
+  power-on (``sby``, ``abc pdr``), and a variant that really restarts at 8 gave a counterexample,
+  so the proof can fail.
+- 90: with tL the cycle of a packet's last segment in the decap segment stream, its trailer is
+  checked in tL+2 (tL+3 for a one-segment packet), and the next packet's descriptor can come no
+  earlier than tL+4. A probe over the bench saw 2,186 checks with no descriptor differing from
+  the stored copy. This is an equivalence argument, not a freedom of the specification.
+
+Bench weaknesses found by these probes, not fixed: the scoreboard wrongly fails when a first
+``cry_out`` segment leaves at the first or second core edge of a core reset, and when an aborted
+packet belongs to an SA whose load is still pending. No bench run reaches either case.
+
+The survivors of the third draw (numbers of the seed 3 draw):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What a test must show, or why it survives
+   * - 3
+     - ``idle_ctrl.sv:67``, reset value of the decap ingress valid register inverted
+     - after a core reset with no traffic, ``cry_in_tready`` falls at the same core edge as
+       ``fab_in_tready``
+   * - 4
+     - ``outer_parser.sv:286``, flag for a pad longer than 255 bytes stuck at 0
+     - a decap packet with 256 bytes or more between the inner packet and the pad length byte
+       ends with ``TRAILER_LENGTH``
+   * - 11
+     - ``byte_realigner.sv:201``, the encap realigner's owed-first flag never set
+     - nothing: the flag is set only by a first beat that fills less than a segment and is not
+       the packet's last, and encap never forms one, because every segment but the last holds
+       64 bytes (interface, sections 2 and 5) and the outer header rides on a full first payload
+       segment or goes alone at 64 bytes
+   * - 29
+     - ``trailer_add.sv:99``, bit 1 of the pad count inverted in the first pad byte decoder of
+       segment byte 37
+     - nothing: the decoder changes only for a pad of 0 or 2, and a trailer that starts at
+       segment byte 37 has an inner length of 1 mod 4 and so a pad of 1, because the outer
+       header is a multiple of 4 bytes (interface, section 3)
+   * - 99 (control)
+     - ``sa_store.sv:87``, the load hold no longer waits for both root gates to be open
+     - nothing that the specification fixes: the hold moves one cycle earlier, into the cycle in
+       which the sleeping direction's gate opens, and section 10 orders wake, hold and commit
+       without a cycle count
+   * - 102 (control)
+     - ``byte_realigner.sv:75``, the encap realigner's ``stage_emit`` never loaded
+     - nothing from the check's start state: the flag keeps its power-up value, which the
+       check's simulation sets to 1, and the RTL loads 1 on every beat that encap sends (as for
+       11). Started from 0, the mutant fails ``workload``, so it is a real fault that only the
+       start state hides
+   * - 10
+     - ``ahb_regs.sv:160``, the ``DROPPED`` cause takes the acknowledge instead of its inverse
+     - ``DROPPED`` cleared in the first transfer after ``ahb_irq`` rises reads 0 with no further
+       drop (interface, section 7)
+   * - 18
+     - ``clk_mux_static.sv:13``, ``clk_scan`` inverted into the fab scan mux
+     - with ``scan_mode`` set, ``ahb_irq`` changes only just after a rising ``clk_scan`` edge
+   * - 101 (control)
+     - ``clk_mux_glitchfree.sv:44``, the core mux's ``pll_b`` enable never reset
+     - nothing that the specification fixes: a power-on found in high mode gives one
+       ``fab_clk`` pulse fewer while the pins are low, and section 8 counts every release rule
+       from the first edge that samples the pin high
+   * - 103 (control)
+     - ``clk_scan_mux.sv:57``, bit 1 of the wait counter increment inverted
+     - nothing: the counter runs 0, 3, 6, 5, 4, 7, 10, 9, 8 and still reaches 8 in 8 steps
+   * - 108 (control)
+     - ``clk_scan_mux.sv:54``, the wait counter clear takes the synchronized ``scan_mode``
+       instead of its inverse
+     - with both PLLs stopped and ``clk_scan`` starting only with ``scan_mode``, the forwarded
+       clocks run on ``clk_scan`` within 40 of its cycles
+
+The tests were extended for them:
+
+- ``decap_holdback`` also sends decap packets whose pad runs past 255 bytes in every outer
+  format and expects ``TRAILER_LENGTH`` (4), checks that both ingress ``tready`` fall on the same
+  edge after a core reset with no traffic (3), and runs 12 SA loads beside a decap stream with
+  encap asleep, allowing one stalled cycle a load (it passes on 99 as well).
+- ``mode_clock`` holds ``clk_scan`` low from a real power-on and starts it only with
+  ``scan_mode``, with both PLLs stopped (108), clears ``DROPPED`` in the first transfer after a
+  stray segment raises ``ahb_irq`` in low mode (10), and checks that ``ahb_irq`` follows only
+  rising ``clk_scan`` edges while a stray segment is dropped in capture mode (18).
+
+The bench may hold twelve runs, so ``encap_fields``, ``decap_holdback`` and ``mode_clock`` run
+one after another in one run, ``corner_cases``. Each also runs alone by its name. On the RTL of
+cd222a1 with the bench of this record, every one of the twelve runs passes, and
+``corner_cases`` passes from zero, one and random start states with three bench seeds. Scratch
+builds of the seed 2 and seed 3 mutant netlists showed ``BENCH FAIL`` on mutants 13, 16 and 97
+of the second draw and 3, 4, 10, 18 and 108 of the third. The checks that decide are the
+repeated draws on this bench, recorded below.
+
+Evidence for the survivors of the third draw, from scratch runs that are not part of the bench:
+
+- 11, 29 and 102: a probe over all bench runs saw 19,058 cycles with a beat staged in the encap
+  realigner, none with ``stage_emit`` at 0 and none with the owed-first flag set, and 146 trailers
+  starting at segment byte 37, all with a pad of 1.
+- 99: over 12 loads with encap asleep, the RTL dropped ``fab_in_tready`` for one hold cycle after
+  the wake and the mutant held it low until the cycle after the hold. Both keep one hold cycle.
+- 101: in a power-on found in high mode, ``fab_clk`` rose at 0.478, 2.078 and 3.678 ns after the
+  pins fell on the RTL and at 2.078 and 3.678 ns on the mutant, and matched from then on.
+- 103: the clean and mutated ``clk_scan_mux`` were proven to give the same clock output from a
+  power-on, and a variant that counts by 2 gave a counterexample.
+
+A further weakness of the bench: pins held low from time zero give the simulator no falling edge,
+so the asynchronous resets of the clock-mux flops act only at their first clock edge. The
+``mode_clock`` power-on with ``clk_scan`` held back raises both reset pins for 0.2 ns first.

@@ -1499,6 +1499,9 @@ module saki_efe_tb;
   endtask
 
 `include "saki_efe_checks.svh"
+`include "saki_tests_encap.svh"
+`include "saki_tests_decap.svh"
+`include "saki_tests_control.svh"
 
   // RUN
   // Each test has its own initial block, which the simulator builds as a routine of its own.
@@ -1527,7 +1530,9 @@ module saki_efe_tb;
     #0.01;
     if (test_name != "workload" && test_name != "rates" && test_name != "core_reset" && test_name != "fab_reset" &&
         test_name != "sa_race" && test_name != "exceptions" && test_name != "decap_sweep" &&
-        test_name != "backpressure" && test_name != "idle_wake" && test_name != "events" && test_name != "low_mode") begin
+        test_name != "backpressure" && test_name != "idle_wake" && test_name != "events" && test_name != "low_mode" &&
+        test_name != "corner_cases" && test_name != "encap_fields" && test_name != "decap_holdback" &&
+        test_name != "mode_clock") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1617,6 +1622,41 @@ module saki_efe_tb;
     #0.01;
     if (test_name == "low_mode") begin
       test_low_mode();
+      finish_run();
+    end
+  end
+
+  // The bench may have twelve runs, so the cases added after the first eleven share one.
+  initial begin
+    #0.01;
+    if (test_name == "corner_cases") begin
+      test_encap_fields();
+      test_decap_holdback();
+      test_mode_clock();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "encap_fields") begin
+      test_encap_fields();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "decap_holdback") begin
+      test_decap_holdback();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "mode_clock") begin
+      test_mode_clock();
       finish_run();
     end
   end
