@@ -8,14 +8,15 @@ M1 to M7, and M8 and M9 carry only the supply. The ports and registers are speci
 ``doc/interface.rst``. These notes cover what the top needs in order to place, clock, feed and
 test the block.
 
-Every figure below comes from the layout of commit 3d42cf3 (``runs/signoff_3d42cf3.rst``), unless
-it names another run.
+Every figure below comes from the release run of commit 1f853d9 (``runs/signoff_1f853d9.rst``),
+unless it names another run. Its layout is the one first signed off on 3d42cf3, rebuilt unchanged.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/flow/views/`` from the signed-off layout,
-which is the layout of commit 3d42cf3 (``runs/signoff_3d42cf3.rst``).
+``make views`` writes the hand-off views into ``build/flow/views/`` from the signed-off layout.
+The views of release 1.0 were written in the build folder of the release run (commit 1f853d9),
+and all twelve SDC and Liberty views passed the read-back there.
 
 ============================  =====================================================================
 File                          Contents
@@ -45,7 +46,7 @@ Pins and blockages
 ------------------
 
 ``flow/pins.tcl`` sets the span of each group along its edge. The layer and the span actually
-used are read from ``saki_efe.lef`` of the 3d42cf3 layout. Spans are in um from the die's
+used are read from ``saki_efe.lef`` of the release layout. Spans are in um from the die's
 south-west corner.
 
 ===================  =================================================  =====  ===============  =============
@@ -206,7 +207,7 @@ While a switch runs:
 - The AHB slave works throughout, because ``clk_fab`` never stops. A ``CTRL`` write takes effect
   when the ports reopen.
 
-``make check-mode-switch-netlist`` on the final netlist of the 3d42cf3 layout passed, with no
+``make check-mode-switch-netlist`` on the final netlist of the release layout passed, with no
 packet lost. The 400G run checked 852 encap and 848 decap packets with a shortest ``clk_core``
 phase of 500.0 ps. The 200G run, with ``pll_a`` never started, checked 476 and 476 packets with a
 shortest phase of 800.0 ps. No run has measured how long a switch takes. The time-out bounds the
@@ -216,7 +217,7 @@ Power and supply
 ----------------
 
 ====================================  ===================================  ==========================
-Figure                                Value                                Run (3d42cf3 layout)
+Figure                                Value                                Run (release layout)
 ====================================  ===================================  ==========================
 Power at the workload                 114.9 mW, of which macros 77.6 mW    sign-off
 Standard cells, full load and idle    52.717 mW and 3.247 mW (6.16%)       ``make check-idle-power``
@@ -258,7 +259,7 @@ Test
 ----
 
 Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. No chain
-crosses between the core trees and the fab tree. The chains below are those of the 3d42cf3 layout
+crosses between the core trees and the fab tree. The chains below are those of the release layout
 (``build/flow/scan_chains.tsv``), with 16,358 scan flops in all.
 
 ==========================  =====  ======  =======

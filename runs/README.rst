@@ -73,6 +73,42 @@ was not reached or the figure was not taken.
      - 116 at the last global pass, cleared by detailed routing
      - 0 router; none in judged deck rules
      - 13,114 um2 of cells and taps, 54%
+   * - flow-e2dc762-a
+     - 3db50bd (e2dc762 flow, fixed outline, 8 threads)
+     - ``make signoff`` from a clean clone; flow complete, sign-off stopped part way
+     - +18.2
+     - 0
+     - +12.8 FF
+     - 116, cleared by detailed routing
+     - 0 router
+     - same DEF as signoff-3d42cf3
+   * - flow-e2dc762-b
+     - 3db50bd (e2dc762 flow)
+     - ``make eco`` from a clean clone, 915 s
+     - +18.2
+     - 0
+     - +12.8 FF
+     - 116, cleared by detailed routing
+     - 0 router
+     - same DEF as signoff-3d42cf3
+   * - release-cd222a1
+     - 3db50bd (cd222a1)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, SIGNOFF PASS
+     - +18.2; +19.7 at sign-off
+     - 0
+     - +12.8 FF; +12.4 at sign-off
+     - 116, cleared by detailed routing
+     - 0 router; none in judged deck rules
+     - same DEF as signoff-3d42cf3
+   * - release-1f853d9
+     - 3db50bd (1f853d9, release 1.0)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, SIGNOFF PASS, 7,755 s
+     - +18.2; +19.7 at sign-off
+     - 0
+     - +12.8 FF; +12.4 at sign-off
+     - 116, cleared by detailed routing
+     - 0 router; none in judged deck rules
+     - same DEF as signoff-3d42cf3
 
 Records
 -------
@@ -84,6 +120,11 @@ Records
 - ``eco.rst``: the post-route ECO stage on a copy of that layout.
 - ``signoff_3d42cf3.rst``: the clock root, supply via and mesh fixes, the bump model, and the
   first full sign-off run with ``--record`` (``signoff.csv``).
+- ``closure_1f853d9.rst``: the fixed outline, the pinned thread count and the four identical
+  builds, the congestion before detailed routing, and the clock budget split.
+- ``signoff_1f853d9.rst``: the release run of 1.0, with the hand-off views, the IR check at the
+  worst bump offset, the planted faults and the further draws of the sampled checks.
+- ``units_1f853d9.png``: the README picture, drawn by ``make picture-units``.
 - ``placement_5de779d.rst``: the placement of commit 5de779d, with its picture
   (``placement_5de779d.png``, drawn by ``make picture`` and reduced to 400 pixels with
   ImageMagick's ``convert -resize 400x -colors 64``).

@@ -278,3 +278,24 @@ Evidence for the survivors of the third draw, from scratch runs that are not par
 A further weakness of the bench: pins held low from time zero give the simulator no falling edge,
 so the asynchronous resets of the clock-mux flops act only at their first clock edge. The
 ``mode_clock`` power-on with ``clk_scan`` held back raises both reset pins for 0.2 ns first.
+
+The same draws again on the bench of 1f853d9, mutants check only
+(``--only mutants --seed 2`` and ``--seed 3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - seed 2
+     - 26 of 30 (86.7%), pass
+     - 19 of 20 (95%), one proved equivalent, pass
+     - 1, 3, 12, 14 and 90 (control)
+   * - seed 3
+     - 28 of 30 (93.3%), one proved equivalent, pass
+     - 16 of 20 (80%), pass
+     - 11, 29, and 99, 101, 102, 103 (control)
+
+Every survivor left is one of those argued above as equivalent or as free in the specification.
