@@ -31,7 +31,7 @@ the sign-off command 1 h 52 min, and the own checks 6 minutes. The own checks pr
     make signoff passed
 
 The same command on cd222a1, the commit before the twelfth bench run, also passed (SIGNOFF PASS,
-30 checks passed, 4 not applicable, own checks passed, 9,000 s while other runs shared the
+30 checks passed, 4 not applicable, own checks passed, 9,000 s while other runs used the
 machine). A plain ``make signoff`` on e2dc762 was stopped during its sign-off run once the
 release runs had started, after its flow had built the same layout.
 
