@@ -348,10 +348,12 @@ outputs, so the pin is 0 from the start of a power-on, with or without a clock.
 
 ``make views RELEASE=1.1`` writes the hand-off views of release 1.1 from the ECO's signed-off
 layout. They are the files listed under Views, for the same four modes and two corners, and are
-read back in the same way.
+read back in the same way. The views of release 1.1 were written in the build folder of its
+release run (commit ab8eaf3), and all twelve read-backs passed (``runs/signoff_ab8eaf3.rst``).
 
 Figures that moved from 1.0 to 1.1, from the sign-off runs of each layout
-(``runs/eco_seq_exhausted.rst``, Before and after):
+(``runs/eco_seq_exhausted.rst``, Before and after; the release run of ab8eaf3 measured the same,
+``runs/signoff_ab8eaf3.rst``):
 
 - The AHB read data to ``ahb_hrdata`` in low mode at SS keeps 254.9 ps inside its port budget,
   against 268.3 ps in 1.0: an address register now also drives a gate copied for the new read

@@ -146,6 +146,16 @@ was not reached or the figure was not taken.
      - as above
      - 0 router; none in judged deck rules
      - same DEFs as release-1f853d9 and eco-seq-exhausted-a34951b
+   * - release-ab8eaf3
+     - 3db50bd and the 1.1 patch (ab8eaf3)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone: SIGNOFF PASS for 1.0 and
+       1.1, own checks passed on both layouts (release 1.1)
+     - +18.2; +19.7 at sign-off, both layouts
+     - 0
+     - +12.8 FF; +12.4 at sign-off
+     - as above
+     - 0 router; none in judged deck rules
+     - same DEFs as release-1f853d9 and eco-seq-exhausted-a34951b
 
 Records
 -------
@@ -164,6 +174,8 @@ Records
 - ``units_1f853d9.png``: the README picture, drawn by ``make picture-units``.
 - ``eco_seq_exhausted.rst``: the release 1.1 ECO, its sign-off runs and the table of its figures
   against release 1.0; ``eco_seq_exhausted.png`` is its picture (``make picture-eco``).
+- ``signoff_ab8eaf3.rst``: the release run of 1.1, both sign-off configurations and the own
+  checks on both layouts, with the 1.1 hand-off views.
 - ``placement_5de779d.rst``: the placement of commit 5de779d, with its picture
   (``placement_5de779d.png``, drawn by ``make picture`` and reduced to 400 pixels with
   ImageMagick's ``convert -resize 400x -colors 64``).

@@ -312,4 +312,12 @@ caught. The release 1.1 configuration lists no planted fault, so ``faults`` is n
 The run's own checks all passed on the 1.0 layout; on the 1.1 layout SLVT share, outline, clock
 skew, four-state reset and scan shift had passed (the same figures as above) and idle power and
 the mode switch were still running when this record was written. The release command has not
-been run on a commit with the full record, so release 1.1 is not signed off.
+been run on a commit with the full record, so release 1.1 was not signed off then.
+
+Release command on ab8eaf3
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ab8eaf3, which holds the full
+record, rebuilt the same two layouts and gave SIGNOFF PASS for both configurations, with every own
+check passed on both layouts, in 7,477 s (``signoff_ab8eaf3.rst``). Its figures equal those in
+the table above. Release 1.1 is that commit.
