@@ -30,8 +30,13 @@ ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 ORFS_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 45 \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
+# LAYOUT_CONFIG, LAYOUT_NETLIST and LAYOUT_FLAGS name another layout's settings, netlist
+# and flow variant (the square derivative's); by default they are release 1.0's.
+LAYOUT_CONFIG  ?= flow/config.mk
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_FLAGS   ?=
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
+    DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) $(LAYOUT_FLAGS) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" CTS_ARGS="$(ORFS_CTS_ARGS)" \
-    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+    SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
     -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
