@@ -1,8 +1,11 @@
 FLOW_BUILD    = build/flow
 SYNTH_DIR     = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/saki_efe.v
-RESULTS       = $(FLOW_BUILD)/orfs/results/asap7/saki_efe/base
-REPORTS       = $(FLOW_BUILD)/orfs/reports/asap7/saki_efe/base
+# The layout targets build release 1.0 unless the square-% targets below name the variant.
+LAYOUT_VARIANT ?= base
+LAYOUT_BUILD   ?= $(FLOW_BUILD)
+RESULTS       = $(FLOW_BUILD)/orfs/results/asap7/saki_efe/$(LAYOUT_VARIANT)
+REPORTS       = $(FLOW_BUILD)/orfs/reports/asap7/saki_efe/$(LAYOUT_VARIANT)
 SDC           = constraints/saki_efe.sdc
 
 RTL ?= rtl/saki_pkg.sv $(filter-out rtl/saki_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -35,12 +38,13 @@ endef
 
 # The ECO script is left out, so that a change to it redoes the ECO alone.
 FLOW_INPUTS = $(SDC) $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl)) flow/config.mk tools/tools.mk
+LAYOUT_INPUTS ?= $(FLOW_INPUTS)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call stamp,$(RTL) $(SDC) tools/synth.tcl)
 
-$(FLOW_BUILD)/layout_inputs.sha: FORCE
-	$(call stamp,$(FLOW_INPUTS))
+$(LAYOUT_BUILD)/layout_inputs.sha: FORCE
+	$(call stamp,$(LAYOUT_INPUTS))
 
 FORCE:
 
@@ -60,10 +64,10 @@ synth-units: $(SYNTH_NETLIST)
 
 # The flow's make is told that its netlist is never newer than its stages, so a new
 # netlist or layout setting clears the stages here.
-$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_BUILD)/layout_inputs.sha
+$(RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_BUILD)/layout_inputs.sha
 	mkdir -p $(RESULTS)
-	rm -rf $(RESULTS)/[2-6]_* $(FLOW_BUILD)/orfs/logs $(REPORTS)
-	cp $(SYNTH_NETLIST) $@
+	rm -rf $(RESULTS)/[2-6]_* $(FLOW_BUILD)/orfs/logs/asap7/saki_efe/$(LAYOUT_VARIANT) $(REPORTS)
+	cp $(LAYOUT_NETLIST) $@
 
 $(RESULTS)/1_2_yosys.sdc: $(SDC)
 	mkdir -p $(RESULTS)
@@ -140,7 +144,7 @@ final: route
 # The ECO starts again from the routed database each time and writes the fill stage's
 # database, so the finishing stage makes 6_final.* and the GDS again from the repaired
 # layout. Its sessions and their logs stay in the ECO folder.
-ECO_WORK = $(FLOW_BUILD)/eco
+ECO_WORK = $(LAYOUT_BUILD)/eco
 eco: final
 	mkdir -p $(ECO_WORK)
 	ECO_INPUT=$(RESULTS)/5_route.odb ECO_OUTPUT=$(RESULTS)/6_1_fill.odb ECO_WORK=$(ECO_WORK) \
@@ -276,6 +280,26 @@ eco-loop:
 	done
 
 
+# RELEASE 1.2: THE SQUARE DERIVATIVE
+# Release 1.1's netlist, the ECO's reference synthesis, laid out in full from its own
+# settings, floorplan and pin files under flow/square. Every layout target of release 1.0
+# serves it through square-TARGET, for example make square-grt or make square-eco. The
+# other 1.0 hooks are used as they are, since they find their objects by query.
+SQUARE_BUILD   = $(FLOW_BUILD)/square
+SQUARE_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/saki_efe/square
+SQUARE_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/saki_efe/square
+SQUARE_INPUTS  = $(SDC) $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl)) $(wildcard flow/square/*) tools/tools.mk
+SQUARE_VARS    = LAYOUT_VARIANT=square LAYOUT_CONFIG=flow/square/config.mk LAYOUT_NETLIST=$(ECO_SYNTH) \
+    LAYOUT_FLAGS=FLOW_VARIANT=square LAYOUT_BUILD=$(SQUARE_BUILD) LAYOUT_INPUTS="$(SQUARE_INPUTS)" \
+    CHAIN_TABLE=$(SQUARE_BUILD)/scan_chains.tsv CHECKS_BUILD=build/checks-square BENCH_ROOT=$(ECO_SRC) \
+    SYNTH_REFERENCE=$(ECO_SYNTH) OUTLINE_CONFIG=flow/square/config.mk OUTLINE_RATIO=1.0 \
+    BUMPS=signoff/saki_efe_square.bumps.toml SIGNOFF_CONFIG=signoff/saki_efe_square.toml OWN_CHECKS="$(SQUARE_CHECKS)"
+SQUARE_CHECKS  = check-slvt check-outline check-clock-skew check-reset-x check-scan-shift check-idle-power \
+    check-mode-switch-netlist check-ir-worst
+
+square-%: $(ECO_SYNTH)
+	$(MAKE) --no-print-directory $(SQUARE_VARS) $*
+
 # HAND-OFF VIEWS
 # Abstract LEF, netlist, SPEF, GDS, one SDC per mode and a Liberty model per mode and
 # corner, from the final layout. Each SDC and model is then read back in a fresh
@@ -310,8 +334,9 @@ views:
 # IR FEED POINTS
 # The bump model of the plan's power grid section, as feed points on the M9 straps of
 # the floorplan. The file is committed, and signoff's configuration includes it.
+BUMPS ?= signoff/saki_efe.bumps.toml
 bump-sources: floorplan
-	python3 scripts/bump_sources.py $(RESULTS)/2_floorplan.def signoff/saki_efe.bumps.toml
+	python3 scripts/bump_sources.py $(RESULTS)/2_floorplan.def $(BUMPS)
 
 # The same bump array shifted by IR_SHIFT_Y um (negative: south), judged by the power
 # and ir checks alone. -2.5 um leaves the north edge 49.7 um from the last bump row, the
@@ -328,7 +353,7 @@ check-flow:
 	DEF=$(RESULTS)/3_3_place_gp.def SDC=$(SDC) $(OPENROAD) flow/check_flow.tcl
 
 check-floorplan:
-	DEF=$(or $(DEF),$(RESULTS)/3_5_place_dp.def) $(OPENROAD) scripts/check_floorplan.tcl
+	DEF=$(or $(DEF),$(RESULTS)/3_5_place_dp.def) FLOORPLAN=$(LAYOUT_VARIANT) $(OPENROAD) scripts/check_floorplan.tcl
 
 ci-flow: place-gp check-flow
 
@@ -365,6 +390,10 @@ ci:
 	$(MAKE) place-dp
 	signoff run signoff/saki_efe.toml -j $(THREADS) --early $(RESULTS)/3_5_place_dp.def --out build/signoff-early
 	$(MAKE) check-floorplan
+	$(MAKE) square-place-dp
+	signoff run signoff/saki_efe_square.toml -j $(THREADS) --early $(SQUARE_RESULTS)/3_5_place_dp.def \
+	    --out build/signoff-early-square
+	$(MAKE) square-check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(SYNTH_DIR)
