@@ -14,6 +14,14 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set failures 0
 
+# FLOORPLAN=square holds the square derivative to its own outline, pin band and macro
+# orientations, and its settings and netlist.
+set square [expr {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "square"}]
+set config [expr {$square ? "flow/square/config.mk" : "flow/config.mk"}]
+set netlist [expr {$square ? "build/eco/seq_exhausted/synth/saki_efe.v" : "build/flow/synth/saki_efe.v"}]
+set target_ratio [expr {$square ? 1.0 : 1.5}]
+set band_edges [expr {$square ? {0.42 0.78} : {0.3 0.7}}]
+
 proc result {name ok text} {
     global failures
     if {$ok} {
@@ -38,11 +46,11 @@ set core_area [area $core]
 
 # OUTLINE AND UTILIZATION
 set ratio [expr {double([$die dy]) / [$die dx]}]
-result outline [expr {abs($ratio - 1.5) < 0.005}] [format "die %.2f x %.2f um, height %.3f times the width" \
+result outline [expr {abs($ratio - $target_ratio) < 0.005 * $target_ratio}] [format "die %.2f x %.2f um, height %.3f times the width" \
     [um [$die dx]] [um [$die dy]] $ratio]
 
 source $root/scripts/synth_area.tcl
-lassign [synth_area $root/build/flow/synth/saki_efe.v] synth_cells synth_macros
+lassign [synth_area $root/$netlist] synth_cells synth_macros
 set start [expr {($synth_cells + $synth_macros) / $core_area}]
 result start_utilization [expr {$start > 0.47 && $start <= 0.48}] [format "%.1f%% of the core from the synthesized area" \
     [expr {100 * $start}]]
@@ -91,7 +99,7 @@ foreach bterm [$block getBTerms] {
     set east [expr {[$box xMax] == [$die xMax]}]
     set south [expr {[$box yMin] == [$die yMin]}]
     set north_half [expr {$y > $mid_y}]
-    set band [expr {$x >= [$die xMin] + 0.3 * $width && $x <= [$die xMin] + 0.7 * $width}]
+    set band [expr {$x >= [$die xMin] + [lindex $band_edges 0] * $width && $x <= [$die xMin] + [lindex $band_edges 1] * $width}]
     switch -glob -- $name {
         fab_clk        { set ok [expr {$west && abs($y - $mid_y) < [ord::microns_to_dbu 2]}] }
         cry_clk        { set ok [expr {$east && abs($y - $mid_y) < [ord::microns_to_dbu 2]}] }
@@ -114,12 +122,23 @@ result pin_sides [expr {$misplaced == 0}] "$misplaced pins off their side or ban
 # MACRO ORIENTATION
 # Pin edges face the logic that reads them: templates and sequence files east,
 # holdback columns the channel between them, decap contexts west.
+# In the square, T1 faces T0 across their channel, and the decap contexts face east.
 set expected {
     u_sa_store.u_tmpl_ram*          MY
     u_encap.u_seq_pipe.u_seq_ram*   MY
     u_decap.u_holdback.*u_bank*_lo.* MY
     u_decap.u_holdback.*u_bank*_hi.* R0
     u_sa_store.u_ctx_ram.*          R0
+}
+if {$square} {
+    set expected {
+        u_sa_store.u_tmpl_ram1.*        R0
+        u_sa_store.u_tmpl_ram*          MY
+        u_encap.u_seq_pipe.u_seq_ram*   MY
+        u_decap.u_holdback.*u_bank*_lo.* MY
+        u_decap.u_holdback.*u_bank*_hi.* R0
+        u_sa_store.u_ctx_ram.*          MY
+    }
 }
 set wrong 0
 foreach macro $macros {
@@ -215,9 +234,9 @@ result scan_flops [expr {$plain == 0 && $scan > 0 && $loose == 0}] \
 # ROUTING LAYERS
 # Signals on M2 to M7 by the flow's settings, pins on M4 to M7, and M8 and M9 for the
 # supply mesh alone.
-set config [open $root/flow/config.mk]
-set text [read $config]
-close $config
+set settings [open $root/$config]
+set text [read $settings]
+close $settings
 regexp {MIN_ROUTING_LAYER\s*=\s*(\S+)} $text -> min_layer
 regexp {MAX_ROUTING_LAYER\s*=\s*(\S+)} $text -> max_layer
 set layers_ok [expr {$min_layer eq "M2" && $max_layer eq "M7"}]

@@ -11,10 +11,10 @@ export BENCH_ROOT
 TOP_MAKEFILE  ?= Makefile
 FLOW_TARGET   ?= eco-seq-exhausted
 
-OWN_CHECKS = check-slvt check-outline check-clock-skew check-reset-x check-scan-shift check-idle-power \
-             check-mode-switch-netlist
+OWN_CHECKS ?= check-slvt check-outline check-clock-skew check-reset-x check-scan-shift check-idle-power \
+              check-mode-switch-netlist
 
-.PHONY: own-checks eco-own-checks signoff $(OWN_CHECKS)
+.PHONY: own-checks eco-own-checks signoff check-ir-worst check-released $(OWN_CHECKS)
 
 # LAYOUT
 check-slvt:
@@ -22,9 +22,13 @@ check-slvt:
 	DEF=$(CHECK_DEF) $(PNR) scripts/slvt_share.tcl > $(CHECKS_BUILD)/slvt_share.log 2>&1; \
 	    status=$$?; grep -h '^slvt_share\|^CHECK' $(CHECKS_BUILD)/slvt_share.log; exit $$status
 
+SYNTH_REFERENCE ?= $(SYNTH_NETLIST)
+OUTLINE_CONFIG  ?= flow/config.mk
+OUTLINE_RATIO   ?= 1.5
 check-outline:
 	@mkdir -p $(CHECKS_BUILD)
-	DEF=$(CHECK_DEF) $(PNR) scripts/outline_check.tcl > $(CHECKS_BUILD)/outline.log 2>&1; \
+	DEF=$(CHECK_DEF) NETLIST=$(SYNTH_REFERENCE) CONFIG=$(OUTLINE_CONFIG) RATIO=$(OUTLINE_RATIO) \
+	    $(PNR) scripts/outline_check.tcl > $(CHECKS_BUILD)/outline.log 2>&1; \
 	    status=$$?; grep -h '^outline_check\|^CHECK' $(CHECKS_BUILD)/outline.log; exit $$status
 
 check-clock-skew:
@@ -54,6 +58,40 @@ check-mode-switch-netlist:
 	sh scripts/mode_switch.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/mode_switch/cells/physical.v \
 	    && echo "CHECK mode_switch_netlist 0 0 PASS" || { echo "CHECK mode_switch_netlist 1 0 FAIL"; exit 1; }
 
+# IR AT THE WORST BUMP OFFSET
+# The bump array's offset is the chip's. The search finds the shifts in x, in y and in both
+# that leave a point of the die farthest from a bump of its rail, and signoff's power and
+# ir checks run at each of them with bump feed points of their own.
+SIGNOFF_CONFIG ?= signoff/saki_efe.toml
+IR_BUILD = $(CHECKS_BUILD)/ir-offset
+check-ir-worst:
+	@mkdir -p $(IR_BUILD)
+	cd scripts && python3 bump_offset.py $(abspath $(RESULTS)/2_floorplan.def) > $(abspath $(IR_BUILD))/offsets.txt || \
+	    { echo "CHECK ir_worst_offset missing 2% FAIL"; exit 1; }
+	@cat $(IR_BUILD)/offsets.txt
+	@status=0; \
+	for case in x y xy; do \
+	    set -- $$(sed -n "s/^bump_offset: worst $$case \([-0-9.]*\) \([-0-9.]*\),.*/\1 \2/p" $(IR_BUILD)/offsets.txt); \
+	    [ $$# -eq 2 ] || { echo "check-ir-worst: no $$case offset"; status=1; continue; }; \
+	    python3 scripts/bump_sources.py --shift-x $$1 --shift-y $$2 $(RESULTS)/2_floorplan.def $(IR_BUILD)/bumps_$$case.toml \
+	        > /dev/null || status=1; \
+	    ( signoff run $(SIGNOFF_CONFIG) -j 2 --only power,ir -D bumps=$(IR_BUILD)/bumps_$$case.toml \
+	        --out $(IR_BUILD)/signoff_$$case > $(IR_BUILD)/signoff_$$case.log 2>&1 ) & \
+	done; \
+	wait; \
+	for case in x y xy; do \
+	    log=$(IR_BUILD)/signoff_$$case.log; \
+	    echo "== offset $$case: $$(grep "worst $$case " $(IR_BUILD)/offsets.txt | cut -d' ' -f3-5)"; \
+	    grep -E "^ *(PASS|FAIL|ERROR) +(power|ir) " $$log || { echo "  no power or ir verdict in $$log"; status=1; }; \
+	    grep -qE "^ *PASS +ir " $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "CHECK ir_worst_offset exceeded 2% FAIL"; exit 1; fi; \
+	echo "CHECK ir_worst_offset within 2% PASS"
+
+# RELEASED LAYOUTS
+check-released:
+	sh scripts/released_layouts.sh
+
 # ALL CHECKS
 # Every check runs, and the target fails at the end if any of them failed.
 own-checks:
@@ -66,10 +104,11 @@ own-checks:
 	echo "own checks passed"
 
 # SIGN-OFF
-# From a clean checkout: the flow to the final 1.0 layout and the release 1.1 ECO on it, then
-# for each layout the sign-off command and the project's own checks. Each step runs even
-# when one before it failed. SIGNOFF_FLAGS adds options to the sign-off command (--release
-# for a release run).
+# From a clean checkout: the flow to the final 1.0 layout, the release 1.1 ECO on it and the
+# square derivative's full layout, then the check that the rebuilt 1.0 and 1.1 layouts equal
+# the released ones, and for each layout the sign-off command and the project's own checks.
+# Each step runs even when one before it failed. SIGNOFF_FLAGS adds options to the sign-off
+# command (--release for a release run).
 SIGNOFF_FLAGS ?=
 ECO_CHECK_FOLDERS = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) CHAIN_TABLE=$(ECO_BUILD)/scan_chains.tsv \
     CHECKS_BUILD=build/checks-$(ECO_NAME) BENCH_ROOT=$(ECO_SRC)
@@ -77,14 +116,17 @@ ECO_CHECK_FOLDERS = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) CHAIN_TABLE=$(
 eco-own-checks: eco-source
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(ECO_CHECK_FOLDERS) own-checks
 
-# The two sign-off runs go side by side, six jobs each, and print their reports when both
+# The three sign-off runs go side by side, five jobs each, and print their reports when all
 # have ended.
-SIGNOFF_JOBS ?= 6
-SIGNOFF_RUNS = saki_efe saki_efe_$(ECO_NAME)
+SIGNOFF_JOBS ?= 5
+SIGNOFF_RUNS = saki_efe saki_efe_$(ECO_NAME) saki_efe_square
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(FLOW_TARGET) || failed="$$failed flow"; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) square-eco || failed="$$failed flow-square"; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) check-released || failed="$$failed released-layouts"; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) bump-sources || failed="$$failed bump-sources"; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) square-bump-sources || failed="$$failed bump-sources-square"; \
 	mkdir -p build/signoff; \
 	for name in $(SIGNOFF_RUNS); do \
 	    ( signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$name \
@@ -98,5 +140,6 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) eco-own-checks || failed="$$failed own-checks-$(ECO_NAME)"; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) square-own-checks || failed="$$failed own-checks-square"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"

@@ -1,7 +1,7 @@
 # Outline and utilization of a DEF (DEF) against the floorplan targets. The outline is
-# the one fixed in flow/config.mk, and the starting utilization is taken from the
-# current synthesized netlist (NETLIST). START and RATIO are the targets, START_MARGIN
-# in points and RATIO_MARGIN in percent.
+# the one fixed in the floorplan settings (CONFIG, flow/config.mk by default), and the
+# starting utilization is taken from the current synthesized netlist (NETLIST). START and
+# RATIO are the targets, START_MARGIN in points and RATIO_MARGIN in percent.
 set root [file normalize [file dirname [info script]]/..]
 set start_target [expr {[info exists ::env(START)] ? $::env(START) : 48.0}]
 set start_margin [expr {[info exists ::env(START_MARGIN)] ? $::env(START_MARGIN) : 1.0}]
@@ -31,12 +31,13 @@ if {![info exists ::env(DEF)] || ![file exists $::env(DEF)]} {
 read_def $::env(DEF)
 
 source $root/scripts/synth_area.tcl
+set config [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/build/flow/synth/saki_efe.v"}]
 if {![file exists $netlist]} {
     give_up "no synthesized netlist $netlist"
 }
 if {[catch {lassign [synth_area $netlist] synth_cells synth_macros} message] ||
-    [catch {lassign [fixed_outline $root/flow/config.mk] planned_die planned_core} message]} {
+    [catch {lassign [fixed_outline $root/$config] planned_die planned_core} message]} {
     give_up $message
 }
 
@@ -63,7 +64,7 @@ set failed 0
 foreach {name planned box} [list die $planned_die $die core $planned_core $core] {
     foreach want $planned have [box_um $box] {
         if {abs($want - $have) > 0.001} {
-            puts "outline_check: $name is ([join [box_um $box] { }]) um, flow/config.mk gives ($planned)"
+            puts "outline_check: $name is ([join [box_um $box] { }]) um, $config gives ($planned)"
             set failed 1
             break
         }
