@@ -293,7 +293,7 @@ SQUARE_VARS    = LAYOUT_VARIANT=square LAYOUT_CONFIG=flow/square/config.mk LAYOU
     LAYOUT_FLAGS=FLOW_VARIANT=square LAYOUT_BUILD=$(SQUARE_BUILD) LAYOUT_INPUTS="$(SQUARE_INPUTS)" \
     CHAIN_TABLE=$(SQUARE_BUILD)/scan_chains.tsv CHECKS_BUILD=build/checks-square BENCH_ROOT=$(ECO_SRC) \
     SYNTH_REFERENCE=$(ECO_SYNTH) OUTLINE_CONFIG=flow/square/config.mk OUTLINE_RATIO=1.0 \
-    BUMPS=signoff/saki_efe_square.bumps.toml SIGNOFF_CONFIG=signoff/saki_efe_square.toml OWN_CHECKS="$(SQUARE_CHECKS)"
+    BUMPS=signoff/saki_efe_square.bumps.toml SIGNOFF_CONFIG=signoff/saki_efe_square.toml OWN_CHECKS="$(SQUARE_CHECKS)" IR_SHARE=1.5
 SQUARE_CHECKS  = check-slvt check-outline check-clock-skew check-reset-x check-scan-shift check-idle-power \
     check-mode-switch-netlist check-ir-worst
 
@@ -305,10 +305,11 @@ square-%: $(ECO_SYNTH)
 # corner, from the final layout. Each SDC and model is then read back in a fresh
 # session of the open timer, the SDC against the written netlist, and any warning, error
 # or missing view fails the target.
-# RELEASE=1.1 writes the views of the ECO's layout into a folder of their own.
+# RELEASE=1.1 writes the views of the ECO's layout and RELEASE=1.2 those of the square
+# derivative, each into a folder of its own.
 RELEASE ?= 1.0
-VIEW_RESULTS = $(if $(filter 1.1,$(RELEASE)),$(ECO_RESULTS),$(RESULTS))
-VIEWS_DIR = $(FLOW_BUILD)/views$(if $(filter 1.1,$(RELEASE)),-1.1)
+VIEW_RESULTS = $(if $(filter 1.1,$(RELEASE)),$(ECO_RESULTS),$(if $(filter 1.2,$(RELEASE)),$(SQUARE_RESULTS),$(RESULTS)))
+VIEWS_DIR = $(FLOW_BUILD)/views$(if $(filter 1.1 1.2,$(RELEASE)),-$(RELEASE))
 VIEW_MODES = high low shift capture
 TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(mode):sdc $(mode):slow $(mode):fast)
 views:

@@ -59,34 +59,42 @@ check-mode-switch-netlist:
 	    && echo "CHECK mode_switch_netlist 0 0 PASS" || { echo "CHECK mode_switch_netlist 1 0 FAIL"; exit 1; }
 
 # IR AT THE WORST BUMP OFFSET
-# The bump array's offset is the chip's. The search finds the shifts in x, in y and in both
-# that leave a point of the die farthest from a bump of its rail, and signoff's power and
-# ir checks run at each of them with bump feed points of their own.
+# The bump array's offset is the chip's. The search finds, for each rail, the shifts in x,
+# in y and in both that leave a point of the die farthest from a bump of that rail, and
+# signoff's power and ir checks run once at each distinct shift with bump feed points of
+# their own. Every rail's drop must stay within IR_SHARE percent, the block's share of the
+# 2% where a top adds its own drop.
 SIGNOFF_CONFIG ?= signoff/saki_efe.toml
+IR_SHARE ?= 2.0
 IR_BUILD = $(CHECKS_BUILD)/ir-offset
 check-ir-worst:
-	@mkdir -p $(IR_BUILD)
+	@rm -rf $(IR_BUILD); mkdir -p $(IR_BUILD)
 	cd scripts && python3 bump_offset.py $(abspath $(RESULTS)/2_floorplan.def) > $(abspath $(IR_BUILD))/offsets.txt || \
 	    { echo "CHECK ir_worst_offset missing 2% FAIL"; exit 1; }
 	@cat $(IR_BUILD)/offsets.txt
-	@status=0; \
-	for case in x y xy; do \
-	    set -- $$(sed -n "s/^bump_offset: worst $$case \([-0-9.]*\) \([-0-9.]*\),.*/\1 \2/p" $(IR_BUILD)/offsets.txt); \
-	    [ $$# -eq 2 ] || { echo "check-ir-worst: no $$case offset"; status=1; continue; }; \
-	    python3 scripts/bump_sources.py --shift-x $$1 --shift-y $$2 $(RESULTS)/2_floorplan.def $(IR_BUILD)/bumps_$$case.toml \
-	        > /dev/null || status=1; \
-	    ( signoff run $(SIGNOFF_CONFIG) -j 2 --only power,ir -D bumps=$(IR_BUILD)/bumps_$$case.toml \
-	        --out $(IR_BUILD)/signoff_$$case > $(IR_BUILD)/signoff_$$case.log 2>&1 ) & \
-	done; \
+	@sed -n 's/^bump_offset: worst [A-Z]*_[a-z]* \([-0-9.]*\) \([-0-9.]*\),.*/\1 \2/p' $(IR_BUILD)/offsets.txt | sort -u \
+	    > $(IR_BUILD)/shifts.txt
+	@test -s $(IR_BUILD)/shifts.txt || { echo "CHECK ir_worst_offset missing 2% FAIL"; exit 1; }
+	@status=0; index=0; \
+	while read -r shift_x shift_y; do \
+	    index=$$((index + 1)); \
+	    python3 scripts/bump_sources.py --shift-x $$shift_x --shift-y $$shift_y $(RESULTS)/2_floorplan.def \
+	        $(IR_BUILD)/bumps_$$index.toml > /dev/null || status=1; \
+	    ( signoff run $(SIGNOFF_CONFIG) -j 2 -v --only power,ir -D bumps=$(IR_BUILD)/bumps_$$index.toml \
+	        --out $(IR_BUILD)/signoff_$$index > $(IR_BUILD)/signoff_$$index.log 2>&1 ) & \
+	done < $(IR_BUILD)/shifts.txt; \
 	wait; \
-	for case in x y xy; do \
-	    log=$(IR_BUILD)/signoff_$$case.log; \
-	    echo "== offset $$case: $$(grep "worst $$case " $(IR_BUILD)/offsets.txt | cut -d' ' -f3-5)"; \
-	    grep -E "^ *(PASS|FAIL|ERROR) +(power|ir) " $$log || { echo "  no power or ir verdict in $$log"; status=1; }; \
+	index=0; \
+	while read -r shift_x shift_y; do \
+	    index=$$((index + 1)); \
+	    log=$(IR_BUILD)/signoff_$$index.log; \
+	    echo "== shift x $$shift_x um, y $$shift_y um"; \
+	    grep -E "^ *(PASS|FAIL|ERROR) +(power|ir) |drop" $$log || { echo "  no power or ir verdict in $$log"; status=1; }; \
 	    grep -qE "^ *PASS +ir " $$log || status=1; \
-	done; \
-	if [ $$status -ne 0 ]; then echo "CHECK ir_worst_offset exceeded 2% FAIL"; exit 1; fi; \
-	echo "CHECK ir_worst_offset within 2% PASS"
+	done < $(IR_BUILD)/shifts.txt; \
+	python3 scripts/ir_share.py $(IR_SHARE) $(IR_BUILD)/signoff_*/report.json || status=1; \
+	if [ $$status -ne 0 ]; then echo "CHECK ir_worst_offset exceeded $(IR_SHARE)% FAIL"; exit 1; fi; \
+	echo "CHECK ir_worst_offset within $(IR_SHARE)% PASS"
 
 # RELEASED LAYOUTS
 check-released:
