@@ -338,3 +338,116 @@ Review of the amended specification and plan
        applies.
      - ``doc/interface.rst`` sections 3 and 10, ``doc/plan.rst`` (Release 1.1), ``sa_race``
        run (code 11 with ``LENGTH``, ``SA_INVALID`` and a bad inner version)
+
+
+Release 1.2: the square derivative
+==================================
+
+The derivative keeps release 1.1's design and changes the outline to a square. Its plan was
+reviewed twice: once by working the 1.0 arrangement into the square (D1 to D4 and the minor
+points), and once more, after the first arrangement was drawn, by a reader who had only the
+requirements and the amended plan (Q1 to Q5). The fixes are in ``doc/plan.rst`` (Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The core is about 216 um tall, so an even split gives 108 um lanes. The 2 x 2 holdback
+       (94.6 um) leaves about 2 um of rows at the south edge and covers most of the south pin
+       band, so the AHB, mode, reset, scan and clock port logic has no rows near its pins, and
+       the raw clocks must run up the channel that overflowed most in 1.0.
+     - serious
+     - The 1.0 arrangement is not kept. The holdback stands 22 um off the south edge in the
+       east half, the south pin band lies under it, and the clock root sits above its channel,
+       with the clock path budget measured again on the square.
+     - floorplan picture and global route by area (``runs/floorplan_square.rst``), ``make
+       square-check-clock-skew`` at SS, TT and FF in both modes
+   * - D2
+     - The 84 um templates at the north edge leave about 19 um of rows and 24 um of routing
+       height below them in a 108 um lane, where 1.0 had 48.8 um and still held 47 of its
+       overflow places.
+     - serious
+     - The templates moved into the west half on the lane boundary, so the encap lane runs above
+       them with 65 um of rows. The floorplan is judged by a global route of the square before
+       detailed routing.
+     - global route by area (``runs/floorplan_square.rst``): 20 tracks of overflow left in the
+       encap lane, listed as open
+   * - D3
+     - A floorplan or pin script shared by both outlines needs branches that only the square
+       wants, and any slip changes the 1.0 DEF on which 1.1 is built. The 1.0 configuration's
+       planted outline fault also patches the 1.0 settings.
+     - serious
+     - The derivative has its own settings, floorplan, pin and clock root files under
+       ``flow/square``. The 1.0 files are unchanged, and ``make signoff`` compares the rebuilt
+       1.0 and 1.1 DEFs with the released ones.
+     - ``make check-released`` (``scripts/released_layouts.sh``), seen to fail on a changed DEF
+       (``runs/signoff_square.rst``)
+   * - D4
+     - The first limits held only a die area of 49,000 to 50,000 um2, which the 1.0 die
+       (49,381 um2) also meets.
+     - serious
+     - The locked limits also hold the die's height over its width to 0.99 to 1.01.
+     - the goals of the derivative's sign-off run
+   * - D5
+     - The worst bump offset was searched in y alone, while the east edge of the wider die can
+       lie about 47 um from a VDD column.
+     - minor
+     - The search covers shifts in x, in y and in both, for each rail.
+     - ``make square-check-ir-worst``
+   * - D6
+     - The holdback channels could shrink below the 20 um of 1.0.
+     - minor
+     - The holdback channel stays 20 um.
+     - ``flow/square/macros.tcl``, floorplan picture
+   * - D7
+     - The square could be read as replacing the 1.5 ratio for both chips.
+     - minor
+     - The derivative's documents say that the square serves the second chip only.
+     - ``doc/plan.rst`` and ``doc/integration.rst`` (Release 1.2)
+   * - Q1
+     - The plan gave the block the whole 14 mV a rail and let the top take what the block
+       leaves. A later change that raises the block's drop still signs off, and the top cannot
+       size its grid for the slot before the block's layout exists.
+     - serious
+     - The square's sign-off configuration tightens the block's share to 1.5% (10.5 mV) a rail
+       at every offset checked, so the top is given a fixed 0.5% (3.5 mV).
+     - ``[limits]`` of ``signoff/saki_efe_square.toml``, the ir check of the sign-off run and of
+       ``make square-check-ir-worst``
+   * - Q2
+     - The 17 to 19 um of rows under the holdback cannot carry the 512-bit read bus as well as
+       the south pin band's logic, and little room is left east of the decap contexts.
+     - serious
+     - No floorplan change. The routed layout carries the read bus over the low column on M6
+       and under the cluster, with no router marker left. The global route still overflows 140
+       tracks around the holdback channel, which stays open.
+     - ``runs/floorplan_square.rst``, the routing and drc checks of the sign-off run
+   * - Q3
+     - The plan had no clock budget for the square, and scaling the 1.0 tree to the farthest
+       sink from the moved root gave about 166 ps below the root gates, over the 160 ps share.
+     - serious
+     - The budget is split again from the square's measured layout. The root gates are reached
+       at 152 ps (high) and 170 ps (low), and the tree below them takes 149 ps, so the total is
+       within 350 ps in both modes.
+     - ``make square-check-clock-skew``, table in ``doc/plan.rst`` (Release 1.2)
+   * - Q4
+     - Choosing the worst offset by distance alone can miss the worst drop, which depends on
+       where the power is drawn. The largest drop in a sheet model came at a shift that the
+       first search did not pick.
+     - minor
+     - The search gives each rail's worst shift in x, in y and in both (six cases, run where
+       they differ), which includes the shift of that largest drop (22.5 um east, 2.5 um south).
+     - ``make square-check-ir-worst``
+   * - Q5
+     - The west pins split at the middle of the edge, while the lane boundary on the west side
+       runs along the top of the templates. About 200 ``fab_in`` pins face T0, and their port
+       registers share the strip west of T0 with the ``fab_out`` registers.
+     - minor
+     - No change. The strip west of T0 is 5 um of rows, which holds the port registers, and the
+       fab port budgets are met at sign-off.
+     - port budget items of the sign-off run's slack check

@@ -928,3 +928,165 @@ the cells added, the nets rerouted and the cells moved. Equivalence compares the
 with a synthesis of the patched RTL, and the RTL checks run on the patched RTL. The clock skew and
 scan shift checks run on the ECO's layout, because the new registers are clock sinks and scan
 cells. ``make signoff`` builds the 1.0 layout, applies the ECO and signs off both.
+
+
+Release 1.2: the square derivative
+==================================
+
+A second chip has a square slot for the engine. The fabric lies to its west, the crypto cluster
+abuts its east edge, and the AHB, clock, reset and test pins are on its south edge, as in the
+first chip. Release 1.2 is release 1.1's design in that slot: the same RTL, function, registers
+and ``ID``, the same ports on the same edges, modes, clocks, port budgets, macros and targets.
+Only the outline changes, and only for the second chip: square instead of 1.5 times taller than
+wide, still at 48% starting utilization. Releases 1.0 and 1.1 stay as they are and are built and
+signed off beside it.
+
+The derivative's netlist is the synthesis of the 1.1 RTL, the same one that the 1.1 ECO uses as
+its reference, and it is laid out in full from that netlist to GDS. The flow variant ``square``
+has its own settings, floorplan, pin and clock root files under ``flow/square``. The 1.0 files
+stay as they are, because 1.1 is built on the 1.0 database, and every other 1.0 hook serves the
+square unchanged since it finds its objects by query.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Cells and macros of the 1.1 synthesis, 10,142 + 12,404
+     - 22,547 um2
+   * - Core at 48%, 22,547 / 0.48
+     - 46,972 um2
+   * - Square die with the 1.0 margins (core width = core height + 2.16 um)
+     - core 217.81 x 215.65 um
+   * - Core, rounded to 0.54 um and to rows
+     - 217.62 x 215.73 um (46,948 um2, 48.03%)
+   * - Die, with the 2.16 um and 3.24 um margins
+     - 221.94 x 222.21 um (49,317 um2, height 1.0012 times the width)
+
+The die and core boxes are fixed values of the square settings (``flow/square/config.mk``).
+``make square-check-outline`` holds the layout to 48% starting utilization of the 1.1 synthesis
+within one point and to a square within 1%, and the locked limits hold the die area to 49,000 to
+50,000 um2 and the height over the width to 0.99 to 1.01.
+
+The west and east edges are 222.2 um long instead of 272.2 um. Each still carries two stream
+ports and a forwarded clock, 1,213 pins, over about 214 um once the ends and the gaps at the lane
+boundary are taken off. That is 0.18 um a pin, or 3.7 tracks of horizontal M4, against 4.5 in
+1.0. Every stream pin stays on M4. The south edge carries the same 127 pins over 222 um.
+
+Data flow and macros
+--------------------
+
+In 1.0 the templates stand in a row at the north edge and the holdback in a 2 x 2 cluster under
+the lane boundary, one above the other. A square core is 216 um tall, so the two no longer fit
+one above the other with room to cross between them. We tried four arrangements at placement and
+global route (``runs/floorplan_square.rst``). The one that is built puts each group of macros in
+one corner of its lane and lets each lane's data flow past it:
+
+::
+
+                               north (no pins)
+     +----------------------------------------------------------------+
+     | fab_in   ingress, payload      header    realign   trailer  cry_out |
+  W  |  pins    (encap lane, 65 um)   builder   [S0][S1]  egress    pins   |  E
+     |        [T0]  [T1][T2]          clock root                      |
+     | fab_out  templates            [H0 LO] [H0 HI][DCTX]   parser   cry_in  |
+     |  pins    decap egress,        [H1 LO] [H1 HI]         ingress  pins   |
+     |          realign, strip        holdback              |
+     +----------------------------------------------------------------+
+              south: AHB, clock, reset and test pins under the holdback
+
+- The templates stand in the west half, 62 um above the south edge, with T0 and T1 facing each
+  other across a 20 um channel and T2 back to back with T1, facing east to the header builder.
+  The encap lane runs west to east above them with 65 um of rows, more than the 48.8 um of the
+  1.0 crossing. The decap egress, its realigner and the trailer strip lie below them, next to the
+  ``fab_out`` pins.
+- The holdback keeps its 2 x 2 cluster with both columns' pins facing a 20 um channel, east of
+  the templates and 22 um off the south edge. The channel is open to cells, so the read
+  multiplexers and write registers sit at the pins, and the decap data leave the channel in the
+  rows under the cluster.
+- The decap contexts stand back to back with the cluster's high column and face east to the outer
+  parser and the ``cry_in`` registers.
+- The two sequence files stand side by side on top of the cluster's low column, facing east to
+  the sequence pipeline and the header builder. At the north edge they cut the encap lane.
+
+The lane boundary is therefore no longer a straight line: it runs along the top of the templates
+in the west and along the top of the holdback in the east. Each lane keeps its pins in its half
+of the west and east edges, and the forwarded clocks stay at the middle of those edges.
+
+South pin band
+--------------
+
+The holdback covers the south edge from 41% to 87% of the width, with 17 um of rows under it.
+The AHB, reset and scan pins take the band from 42% to 78% of the width, centred on the
+holdback channel at 60%, with the four clock pins in its middle. The AHB registers, the mode
+control, the reset synchronizers and the clock port buffers sit in the rows under the cluster.
+
+Clock trunk and budget
+----------------------
+
+The die centre lies on the holdback's low column, so the clock root (both muxes and the two root
+gates) sits 8 um above the holdback channel, at about (134, 128) um, 23 um east and 17 um north
+of the centre. The raw clocks run from their port buffers at the south pins straight up under
+the channel to the root, about 124 um, against 136 um from the south pins to the die centre in
+1.0. From the root, each gated tree spans its own lane, whose farthest sinks (the ``fab_out``
+registers in the south-west corner) lie about 250 um away, against about 219 um in 1.0.
+
+We split the 350 ps again from the square's measured layout (``make square-check-clock-skew``
+on the final layout, ``runs/signoff_square.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14 18
+
+   * - Segment
+     - Budget
+     - high, SS
+     - low, SS
+     - Contents
+   * - Clock pin to root gate output
+     - 180 ps
+     - 152.2 ps
+     - 169.6 ps
+     - port buffer, trunk, two muxes, root gate
+   * - Root gate output to the latest flop
+     - 170 ps
+     - 149.3 ps
+     - 149.3 ps
+     - tree over one lane
+   * - Total
+     - 350 ps
+     - 301.5 ps
+     - 318.9 ps
+     -
+   * - Margin left on the limit
+     -
+     - 48.5 ps
+     - 31.1 ps
+     -
+
+The shorter trunk takes 14 ps off the path to the root gates, and the longer lanes add about
+4 ps below them, so both modes keep more margin than in 1.0. The skew is 48.9 ps (high) and
+48.7 ps (low) at SS.
+
+Power grid and bump model
+-------------------------
+
+The grid keeps its rules (``flow/pdn.tcl``, unchanged): M1 and M2 rails, M5 straps every 5.4 um,
+the M8 and M9 mesh of 2.0 um straps on a 6.0 um pitch per net, and the macro grid. The bump model
+takes the chip's 50 um pitch over the square die, VDD bumps at 25 um plus multiples of 50 um from
+the south-west corner and VSS 25 um east of them (``signoff/saki_efe_square.bumps.toml``). The
+east edge then lies 47 um from the last VDD column, and the north edge 47 um from the last row.
+
+The bump array's offset is the chip's, and the worst one is searched in x and in y, since the
+edge farthest from a bump column changes with the width. ``make square-check-ir-worst`` finds the
+shifts in x, in y and in both that leave a point of the die farthest from a bump of its rail, and
+runs signoff's power and ir checks at each.
+
+The derivative is flat and fed straight from the bumps, so it has the whole 2% (14 mV a rail).
+In the second chip the top's own drop adds to the block's, so the top must budget for this slot
+the part of the 14 mV that the block leaves at its worst bump offset. That share is stated in
+``doc/integration.rst`` from the measured drop.
