@@ -382,16 +382,21 @@ bench-random:
 	$(BENCH_RANDOM)
 
 # CI
+# The square derivative's placement runs in the background from the start, beside the
+# bench and the 1.0 flow, and its checks follow theirs.
 ci:
 	signoff run signoff/saki_efe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 	$(MAKE) eco-source
+	rm -f build/ci-square.status
+	( $(MAKE) square-place-dp > build/ci-square.log 2>&1; echo $$? > build/ci-square.status ) &
 	signoff run signoff/saki_efe_seq_exhausted.toml -j $(THREADS) --only design,bench --out build/signoff-bench-$(ECO_NAME)
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) place-dp
 	signoff run signoff/saki_efe.toml -j $(THREADS) --early $(RESULTS)/3_5_place_dp.def --out build/signoff-early
 	$(MAKE) check-floorplan
-	$(MAKE) square-place-dp
+	while [ ! -f build/ci-square.status ]; do sleep 10; done; tail -3 build/ci-square.log; \
+	    [ "$$(cat build/ci-square.status)" = 0 ] || { tail -30 build/ci-square.log; exit 1; }
 	signoff run signoff/saki_efe_square.toml -j $(THREADS) --early $(SQUARE_RESULTS)/3_5_place_dp.def \
 	    --out build/signoff-early-square
 	$(MAKE) square-check-floorplan

@@ -52,7 +52,9 @@ result outline [expr {abs($ratio - $target_ratio) < 0.005 * $target_ratio}] [for
 source $root/scripts/synth_area.tcl
 lassign [synth_area $root/$netlist] synth_cells synth_macros
 set start [expr {($synth_cells + $synth_macros) / $core_area}]
-result start_utilization [expr {$start > 0.47 && $start <= 0.48}] [format "%.1f%% of the core from the synthesized area" \
+# The square's core is rounded to sites and rows from 48%, so it may lie just above it.
+set start_ok [expr {$square ? abs($start - 0.48) <= 0.01 : $start > 0.47 && $start <= 0.48}]
+result start_utilization $start_ok [format "%.2f%% of the core from the synthesized area" \
     [expr {100 * $start}]]
 
 set placed 0.0
