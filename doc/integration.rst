@@ -363,3 +363,60 @@ Figures that moved from 1.0 to 1.1, from the sign-off runs of each layout
   (12,877.8 um2) and the final utilization 54.27% (54.23%).
 - The ECO changed the logic in front of ``ahb_hrdata[4]`` and ``ahb_irq`` and the loads of
   other gates, so the timing models of 1.0 do not stand for 1.1: use each release's own views.
+
+Release 1.2: the square derivative
+----------------------------------
+
+Release 1.2 is release 1.1's design (function, registers, ``ID`` 0x5AEF0110, ports, modes,
+clocks and port budgets) laid out again for the second chip's square slot. The first chip keeps
+releases 1.0 and 1.1 with their tall outline. The figures below come from the sign-off and own
+checks of the square layout (``runs/signoff_square.rst``).
+
+The die is 221.94 x 222.21 um (49,317 um2, height 1.0012 times the width), and the core is
+219.78 - 2.16 by 218.97 - 3.24 um. Routing and supply layers, the abstract's blockages and the
+supply pins' rules are those of 1.0. The pins keep their edges, layers and order along each edge:
+
+===================  =================================================  =====  ===============  =============
+Edge                 Ports                                              Layer  Span set         Span used
+===================  =================================================  =====  ===============  =============
+West, north half     ``fab_in_*`` (604 pins)                            M4     y 113.11-220.21  113.20-220.14
+West, lane boundary  ``fab_clk``                                        M4     y 110.11-112.11  112.04
+West, south half     ``fab_out_*`` (608 pins)                           M4     y 2.00-109.11    3.08-61.36
+East, north half     ``cry_out_*`` (608 pins)                           M4     y 113.11-220.21  144.11-204.97
+East, lane boundary  ``cry_clk``                                        M4     y 110.11-112.11  111.95
+East, south half     ``cry_in_*`` (604 pins)                            M4     y 2.00-109.11    2.03-109.07
+South, middle        ``pll_a``, ``pll_b``, ``clk_fab``, ``clk_scan``    M5     x 130.16-136.16  130.19-130.48
+South, band          resets, ``ahb_*`` (87 pins), ``scan_*`` (34 pins)  M5     x 93.21-173.11   93.23-173.10
+North                none
+===================  =================================================  =====  ===============  =============
+
+The south band sits under the holdback macros, at 42% to 78% of the width instead of 30% to 70%,
+with the clock pins at 59% instead of the middle. The clock root is about 23 um east and 17 um
+north of the die centre, above the holdback channel. The clock path from the pins, muxes and root
+gates included, measured at SS on the final layout:
+
+===========  ===========  ===============  ===========  ==========
+Mode         Root gates   Latest flop      Skew         Limits
+===========  ===========  ===============  ===========  ==========
+high         152.2 ps     301.5 ps         48.9 ps      350 / 80
+low          169.6 ps     318.9 ps         48.7 ps      350 / 80
+===========  ===========  ===============  ===========  ==========
+
+The bump model takes the chip's 50 um pitch over the square die (``signoff/saki_efe_square.bumps.toml``).
+The bump array's offset is the second chip's, so the drop was measured at every shift that
+``make square-check-ir-worst`` finds worst for a rail, in x, in y and in both:
+
+======  ============================  ==============================  ===========================
+Rail    Sign-off position             Worst shift found               Left for the chip
+======  ============================  ==============================  ===========================
+VDD     7.57 mV (1.08%)               8.39 mV (1.20%), 24.5 um north  5.6 mV (0.80%)
+VSS     8.08 mV (1.15%)               8.10 mV (1.16%), 2.5 um south   5.9 mV (0.84%)
+======  ============================  ==============================  ===========================
+
+The block is held to 1.5% a rail (10.5 mV) at every shift checked, so the top must budget 0.5%
+(3.5 mV) for this slot at most, and has the figures in the last column on the release 1.2 layout.
+
+Power at the sign-off workload is 115.17 mW, of which the macros take 77.47 mW. The scan chains
+keep their count and ports, and their lengths follow the square's placement
+(``build/flow/square/scan_chains.tsv``). ``make views RELEASE=1.2`` writes the views of the
+square layout into ``build/flow/views-1.2/``, the same files as under Views, and reads them back.

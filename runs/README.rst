@@ -156,6 +156,24 @@ was not reached or the figure was not taken.
      - as above
      - 0 router; none in judged deck rules
      - same DEFs as release-1f853d9 and eco-seq-exhausted-a34951b
+   * - square-fp1 to square-fp4
+     - 1.1 synthesis, square flow variant (b486233)
+     - global route, four floorplans (``floorplan_square.rst``)
+     - only the clock mux status synchronizer misses after repair, as in 1.0
+     - \-
+     - \-
+     - 543, 163, 777 and 218 tracks (513, 158, 673 and 209 edges)
+     - \-
+     - wire length 1,085,296 to 1,024,925 um
+   * - square-f2ce6a3
+     - 1.1 synthesis, square flow variant FP4 (f2ce6a3)
+     - routed, post-route ECO, filled GDS; sign-off ``--record`` SIGNOFF PASS
+     - +21.5; +27.1 at sign-off
+     - 0
+     - +5.5 FF; +6.9 at sign-off
+     - 218 tracks at global route
+     - 0 router; drc check passed
+     - 12,838 um2 of cells, 54.14% final (``signoff_square.rst``)
 
 Records
 -------
@@ -179,3 +197,8 @@ Records
 - ``placement_5de779d.rst``: the placement of commit 5de779d, with its picture
   (``placement_5de779d.png``, drawn by ``make picture`` and reduced to 400 pixels with
   ImageMagick's ``convert -resize 400x -colors 64``).
+- ``floorplan_square.rst``: the four floorplans of the square derivative at global route, with the
+  picture of the routed one's placement (``floorplan_square_fp4.png``, ``make picture-units``).
+- ``signoff_square.rst``: the square layout's sign-off run with ``--record``, its own checks and
+  IR at the worst bump shifts, the released layouts check and the table of its figures beside
+  release 1.1; ``units_square.png`` is its picture (``make square-picture-units``).

@@ -47,3 +47,28 @@ saki_efe_seq_exhausted,setup_slack_ns,0.019709
 saki_efe_seq_exhausted,synth_cells,71104
 saki_efe_seq_exhausted,timed_endpoints,143472
 saki_efe_seq_exhausted,wire_length_um,861557
+saki_efe_square,bench_decap_last_latency,9
+saki_efe_square,bench_decap_rate_256_pct,100
+saki_efe_square,bench_decap_rate_512_pct,100
+saki_efe_square,bench_encap_cycles_1500,25
+saki_efe_square,bench_encap_first_latency,10
+saki_efe_square,bench_encap_rate_256_pct,100
+saki_efe_square,bench_encap_rate_512_pct,100
+saki_efe_square,bench_full_end_ns,8159
+saki_efe_square,bench_full_start_ns,1007
+saki_efe_square,bench_idle_end_ns,10711
+saki_efe_square,bench_idle_start_ns,8512
+saki_efe_square,cell_area_um2,12838.2
+saki_efe_square,core_area_um2,46947.2
+saki_efe_square,die_area_um2,49317.3
+saki_efe_square,die_aspect,1.00122
+saki_efe_square,excepted_endpoints,4172
+saki_efe_square,exceptions,37
+saki_efe_square,hold_slack_ns,0.006902
+saki_efe_square,max_delays_ns,20.35
+saki_efe_square,period_ns,1
+saki_efe_square,power_mw,115.173
+saki_efe_square,setup_slack_ns,0.027092
+saki_efe_square,synth_cells,71104
+saki_efe_square,timed_endpoints,143472
+saki_efe_square,wire_length_um,842884
