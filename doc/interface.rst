@@ -10,8 +10,9 @@ on ``cry_in``, checks and strips the outer header and the trailer, and returns t
 the fabric on ``fab_out``. The block serves 256 SAs. Software reaches its registers and SA memories
 over an AHB-Lite slave on ``clk_fab``.
 
-This document states what is seen at the ports and registers of release 1.1. Section 11 lists the
-rules in which release 1.0 differs. The internal structure, clocking and floorplan are in the plan
+This document states what is seen at the ports and registers of release 1.1 and of release 1.2,
+which has 1.1's function in a square outline. Section 11 lists the rules in which release 1.0
+differs. The internal structure, clocking and floorplan are in the plan
 (``doc/plan.rst``).
 
 
@@ -1110,7 +1111,9 @@ decap the context), so their order is free.
 ============
 
 Release 1.1 adds sequence number exhaustion and a new ``ID`` value, and changes nothing else at
-the ports and registers. The register offsets and fields are the same in both releases. The 1.0
+the ports and registers. Release 1.2 is the layout of release 1.1's RTL in the square outline of a
+second chip, so each rule below that holds for 1.1 holds for 1.2, ``ID`` included. The register
+offsets and fields are the same in all three releases. The 1.0
 RTL missed one rule of this specification that 1.1 keeps: during a power-on with ``clk_fab``
 stopped, its ``ahb_irq`` showed the power-up state of the interrupt registers instead of 0.
 
@@ -1120,7 +1123,7 @@ stopped, its ``ahb_irq`` showed the power-up state of the interrupt registers in
 
    * - Rule
      - Release 1.0
-     - Release 1.1
+     - Releases 1.1 and 1.2
    * - ``SEQ`` of an SA at 2^64 - 1
      - counts on modulo 2^64, a wrap is not detected
      - saturates, the SA is exhausted (section 3)
