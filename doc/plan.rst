@@ -1006,8 +1006,10 @@ one corner of its lane and lets each lane's data flow past it:
   ``fab_out`` pins.
 - The holdback keeps its 2 x 2 cluster with both columns' pins facing a 20 um channel, east of
   the templates and 22 um off the south edge. The channel is open to cells, so the read
-  multiplexers and write registers sit at the pins, and the decap data leave the channel in the
-  rows under the cluster.
+  multiplexers and write registers sit at the pins. The write data cross the decap contexts and
+  the high column, and the read data the low column, on M6, and the rows under the cluster carry
+  the rest. The global route still overflows 140 tracks around the channel, which the detailed
+  router resolved.
 - The decap contexts stand back to back with the cluster's high column and face east to the outer
   parser and the ``cry_in`` registers.
 - The two sequence files stand side by side on top of the cluster's low column, facing east to
@@ -1086,7 +1088,7 @@ edge farthest from a bump column changes with the width. ``make square-check-ir-
 shifts in x, in y and in both that leave a point of the die farthest from a bump of its rail, and
 runs signoff's power and ir checks at each.
 
-The derivative is flat and fed straight from the bumps, so it has the whole 2% (14 mV a rail).
-In the second chip the top's own drop adds to the block's, so the top must budget for this slot
-the part of the 14 mV that the block leaves at its worst bump offset. That share is stated in
-``doc/integration.rst`` from the measured drop.
+In the second chip the top's own drop adds to the block's, so the 2% (14 mV a rail) is shared
+out between them. The block keeps 1.5% (10.5 mV) a rail at every bump shift checked, and the top
+budgets 0.5% (3.5 mV) for this slot. ``make square-check-ir-worst`` holds the block to its share,
+and ``doc/integration.rst`` gives the measured drops and what they leave for the top.

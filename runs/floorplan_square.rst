@@ -94,7 +94,8 @@ on the rows under the cluster. FP4 is the floorplan that was routed.
              0   20   40   60   80  100  120  140  160  180  200  220
 
 Worst setup slack by group at SS in high mode on FP4's global route database, with estimated
-wires (``flow/square/groups.tcl``):
+wires (``flow/square/groups.tcl``). The script was written after FP3's database had been
+replaced, so FP1 to FP3 have only the repair's result above.
 
 .. list-table::
    :header-rows: 1
