@@ -124,9 +124,10 @@ ECO_CHECK_FOLDERS = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) CHAIN_TABLE=$(
 eco-own-checks: eco-source
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(ECO_CHECK_FOLDERS) own-checks
 
-# The three sign-off runs go side by side, five jobs each, and print their reports when all
-# have ended.
-SIGNOFF_JOBS ?= 5
+# The sign-off runs go in two batches, 1.0 and 1.1 side by side at six jobs each and then the
+# square alone at twelve, and print their reports when all have ended. Each run's own process
+# holds about 8 GB, and three side by side with their jobs ran out of the 47 GB of memory.
+SIGNOFF_BATCHES ?= saki_efe:6,saki_efe_$(ECO_NAME):6 saki_efe_square:12
 SIGNOFF_RUNS = saki_efe saki_efe_$(ECO_NAME) saki_efe_square
 signoff:
 	@failed=""; \
@@ -136,11 +137,14 @@ signoff:
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) bump-sources || failed="$$failed bump-sources"; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) square-bump-sources || failed="$$failed bump-sources-square"; \
 	mkdir -p build/signoff; \
-	for name in $(SIGNOFF_RUNS); do \
-	    ( signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$name \
-	        > build/signoff/$$name.log 2>&1; echo $$? > build/signoff/$$name.status ) & \
+	for batch in $(SIGNOFF_BATCHES); do \
+	    for run in $$(echo $$batch | tr , ' '); do \
+	        name=$${run%:*}; jobs=$${run#*:}; \
+	        ( signoff run signoff/$$name.toml -j $$jobs $(SIGNOFF_FLAGS) --out build/signoff/$$name \
+	            > build/signoff/$$name.log 2>&1; echo $$? > build/signoff/$$name.status ) & \
+	    done; \
+	    wait; \
 	done; \
-	wait; \
 	for name in $(SIGNOFF_RUNS); do \
 	    echo "== signoff run signoff/$$name.toml"; \
 	    cat build/signoff/$$name.log; \
