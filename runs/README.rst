@@ -174,6 +174,17 @@ was not reached or the figure was not taken.
      - 218 tracks at global route
      - 0 router; drc check passed
      - 12,838 um2 of cells, 54.14% final (``signoff_square.rst``)
+   * - release-995b82a
+     - 3db50bd and the 1.1 patch; square variant (995b82a)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone: 1.0 SIGNOFF PASS, own checks
+       passed on three layouts; the 1.1 and square runs killed for memory, run again by hand
+       (``signoff_995b82a.rst``)
+     - as before, all three layouts
+     - 0
+     - as before
+     - as before
+     - 0 router
+     - same DEFs as release-ab8eaf3 and square-f2ce6a3
 
 Records
 -------
@@ -202,3 +213,5 @@ Records
 - ``signoff_square.rst``: the square layout's sign-off run with ``--record``, its own checks and
   IR at the worst bump shifts, the released layouts check and the table of its figures beside
   release 1.1; ``units_square.png`` is its picture (``make square-picture-units``).
+- ``signoff_995b82a.rst``: the release command on the first release 1.2 candidate, the sign-off
+  runs lost to the memory limit and run again, and the batched sign-off that followed.
