@@ -177,8 +177,8 @@ was not reached or the figure was not taken.
    * - release-995b82a
      - 3db50bd and the 1.1 patch; square variant (995b82a)
      - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone: 1.0 SIGNOFF PASS, own checks
-       passed on three layouts; the 1.1 and square runs killed for memory, run again by hand
-       (``signoff_995b82a.rst``)
+       passed on three layouts; the 1.1 and square runs killed for memory, both SIGNOFF PASS when run again by
+       hand with ``--release`` (``signoff_995b82a.rst``)
      - as before, all three layouts
      - 0
      - as before

@@ -44,7 +44,8 @@ runs at a time:
     signoff run signoff/saki_efe_seq_exhausted.toml -j 6 --release --out build/signoff-rerun/saki_efe_seq_exhausted
     signoff run signoff/saki_efe_square.toml -j 8 --release --out build/signoff-rerun/saki_efe_square
 
-The 1.1 run passed, alone but for the square's run beside it, in 5,362 s:
+The 1.1 run started while the 1.0 and square runs of the release command were still going, and
+passed in 5,362 s:
 
 ::
 
@@ -54,8 +55,20 @@ The 1.1 run passed, alone but for the square's run beside it, in 5,362 s:
     PASS  record       26 of 26 items passed, 0 s
     SIGNOFF PASS saki_efe_seq_exhausted: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The square's run had not ended when this record was written; its result is added below when it
-ends.
+The square's run started after the release command had ended, beside the end of the 1.1 run,
+and passed in 4,559 s:
+
+::
+
+    PASS  sdc          41 of 41 items passed, 4559 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 3 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS saki_efe_square: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+So every sign-off configuration has passed with ``--release`` on the layouts that the release
+command built from a clean clone of 995b82a, and every own check passed on them, but not in the
+one command: two of the three sign-off runs had to be run again by hand.
 
 The fix
 -------
