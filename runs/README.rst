@@ -185,6 +185,16 @@ was not reached or the figure was not taken.
      - as before
      - 0 router
      - same DEFs as release-ab8eaf3 and square-f2ce6a3
+   * - square-fp5, square-fp6
+     - 1.1 synthesis, square flow variant with ``floorplan_square_fp5.patch`` or ``_fp6.patch``
+     - global route, holdback banks paired by half; FP6 also turns a sequence file
+       (``floorplan_square.rst``)
+     - as FP4, plus one endpoint within 4.1 ps after repair
+     - \-
+     - \-
+     - 122 and 94 tracks (111 and 87 edges)
+     - \-
+     - wire length 1,008,696 and 983,337 um
 
 Records
 -------
@@ -208,8 +218,11 @@ Records
 - ``placement_5de779d.rst``: the placement of commit 5de779d, with its picture
   (``placement_5de779d.png``, drawn by ``make picture`` and reduced to 400 pixels with
   ImageMagick's ``convert -resize 400x -colors 64``).
-- ``floorplan_square.rst``: the four floorplans of the square derivative at global route, with the
-  picture of the routed one's placement (``floorplan_square_fp4.png``, ``make picture-units``).
+- ``floorplan_square.rst``: the six floorplans of the square derivative at global route, with the
+  pictures of the placements of the routed one (``floorplan_square_fp4.png``, ``make
+  picture-units``) and of FP6 (``floorplan_square_fp6.png``, ``make square-picture-units`` with
+  ``DEF`` set to its placement), and the patches that give FP5 and FP6
+  (``floorplan_square_fp5.patch``, ``floorplan_square_fp6.patch``).
 - ``signoff_square.rst``: the square layout's sign-off run with ``--record``, its own checks and
   IR at the worst bump shifts, the released layouts check and the table of its figures beside
   release 1.1; ``units_square.png`` is its picture (``make square-picture-units``).

@@ -40,6 +40,16 @@ the only endpoint that missed after that repair was ``u_core_clk_mux.u_status_sy
      - 218 on 209
      - 140 around the holdback channel, 46 at the sequence files, 20 in the encap lane
      - 1,024,925
+   * - FP5
+     - FP4 with each holdback row holding the two banks of one half, facing each other
+     - 122 on 111
+     - 13 around the holdback channel, 84 at the sequence files, 22 in the encap lane
+     - 1,008,696
+   * - FP6
+     - FP5 with the two sequence files facing each other
+     - 94 on 87
+     - 14 around the holdback channel, 50 at the sequence files, 21 in the encap lane
+     - 983,337
 
 For comparison, the 1.0 layout's global route at the same stage had 116 overflowing edges and
 1,035,591 um of wire.
@@ -128,13 +138,100 @@ replaced, so FP1 to FP3 have only the repair's result above.
      - +525.0
      - ``ahb_regs.sa_index_q`` to the template address
 
+FP5 and FP6
+-----------
+
+FP5 and FP6 were tried at global route after FP4 had been routed and signed off, to find what
+held the overflow at the holdback channel. They are kept as patches to the square's files
+(``runs/floorplan_square_fp5.patch``, ``runs/floorplan_square_fp6.patch``: apply one with ``git
+apply`` and run ``make square-grt``), and neither has been routed or signed off.
+
+In FP4 almost all of the channel's overflow lay in the first column of global routing cells
+inside the banks' pin edges (x 118.6 to 121.4 um and 141.9 to 142.5 um), one or two tracks a
+cell. Of the 781 nets listed there, 331 were holdback write data, each joining ``bank0`` and
+``bank1`` of one half, and 165 were read data. In FP4 those two banks stood one above the other
+in a column, so every write data bit ran 47 um along a pin edge on which each M4 track carries a
+pin (the 64x256 macro has 523 pins at the 48 nm pitch), and the read multiplexer's two inputs lay
+as far apart.
+
+FP5 keeps every macro where FP4 has it and pairs the banks by half instead: the upper row holds
+``bank0_lo`` and ``bank1_lo`` and the lower row ``bank0_hi`` and ``bank1_hi``, each pair facing
+across the channel. Write data and the read multiplexer's inputs then run straight across the
+channel, and the overflow around the holdback fell from 140 to 13 tracks, while that at the sequence
+files rose from 46 to 84. The same analysis there showed their shared write data crossing
+``u_seq_ram1`` on M6 to reach the pins of ``u_seq_ram0``, which faced its back, so FP6 also turns
+``u_seq_ram1`` to face ``u_seq_ram0`` across their channel. That took the area from 84 to 50 tracks
+and the wire length to 983,337 um, 4% below FP4.
+
+::
+
+    FP6 overflow by 20 um bin (x across, y up; tracks)
+    200    0    0    0    0    0    0    3    0    0    0    0    0
+    180    0    0    1    0    6    6    7    1    0    0    0    0
+    160    0    0    0    0    3    1    1    1    0    0    0    0
+    140    0    0    0    0    2   17   16    0    0    0    0    0
+    120    0    0    0    0    0    8    7    0    0    0    0    0
+    100    0    0    0    0    0    0    0    2    0    0    0    0
+     80    0    0    0    0    0    0    0    1    0    0    0    0
+     60    0    0    0    0    0    0    1    0    0    0    0    0
+     40    0    0    0    0    0    0    0    8    0    0    0    0
+     20    0    0    0    0    0    0    2    0    0    0    0    0
+             0   20   40   60   80  100  120  140  160  180  200  220
+
+What FP6 leaves:
+
+- Around the holdback channel, 14 tracks, nearly all in the cells just inside the east banks' pin
+  edges: write data that arrives from the trailer strip in the east crosses the east bank of each
+  pair on M6, the only free horizontal layer over the macros.
+- At the sequence files, 50 tracks over ``u_seq_ram1``: the placer split the sequence pipeline,
+  putting ``write_value`` and ``read_load_value`` east of the pair, near the AHB registers, so
+  their nets still cross the macro on M6.
+- In the encap lane, 21 tracks between y 180 and 200 um and 9 more above and below it, single
+  tracks spread over the datapath between x 90 and 145 um.
+
+After the repair at global route FP5 and FP6 each leave two endpoints, the clock mux's status
+synchronizer (-80.8 and -85.5 ps, as in every run) and one within 4.1 ps. Worst setup slack by
+group at SS in high mode on FP6's database, with estimated wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - FP4 (ps)
+     - FP6 (ps)
+   * - ``fab`` inputs
+     - -3.0
+     - -12.4
+   * - ``fab`` outputs
+     - +177.1
+     - +157.4
+   * - ``cry`` inputs
+     - +13.5
+     - +16.9
+   * - ``cry`` outputs
+     - +213.5
+     - +178.9
+   * - realigner loop
+     - +264.1
+     - +312.1
+   * - sequence loop
+     - +198.5
+     - +201.8
+   * - macro outputs
+     - +49.4
+     - +52.7
+   * - macro inputs
+     - +525.0
+     - +548.2
+
 What is open
 ------------
 
-No floorplan of the four left the holdback channel free of global route overflow, and FP4 keeps
-140 tracks there and 20 in the encap lane. The plan asked for none in either before detailed
-routing. We routed FP4 anyway, because four arrangements founded on the reports above all left
-overflow at the holdback, and the detailed router's result decides the rest (``README.rst``
-lists it as open). The next arrangement to try is a wider holdback channel (25 um instead of 20)
-with the decap contexts moved out of the row, which gives the read and write logic room at the
-pins.
+No floorplan of the six left the holdback channel and the encap lane free of global route
+overflow, which the plan asks for before detailed routing. Release 1.2 is FP4, routed with 218
+tracks at global route (140 around the holdback channel, 20 in the encap lane), because four
+arrangements founded on the reports above all left overflow at the holdback, and the detailed
+router left no marker on it. FP6 has the least overflow found (94 tracks, 14 around the holdback
+channel, 21 in the encap lane) and is the starting point for a later layout of the square: the
+write data's approach to the east banks, the sequence pipeline's split and the encap lane's
+density are what it still has to solve.
