@@ -370,7 +370,8 @@ Release 1.2: the square derivative
 Release 1.2 is release 1.1's design (function, registers, ``ID`` 0x5AEF0110, ports, modes,
 clocks and port budgets) laid out again for the second chip's square slot. The first chip keeps
 releases 1.0 and 1.1 with their tall outline. The figures below come from the sign-off and own
-checks of the square layout (``runs/signoff_square.rst``).
+checks of the square layout (``runs/signoff_square.rst``), and the release run of commit 7eb6894
+measured the same on the same DEF (``runs/signoff_7eb6894.rst``).
 
 The die is 221.94 x 222.21 um (49,317 um2, height 1.0012 times the width), and the core is
 219.78 - 2.16 by 218.97 - 3.24 um. Routing and supply layers, the abstract's blockages and the
@@ -419,4 +420,5 @@ The block is held to 1.5% a rail (10.5 mV) at every shift checked, so the top mu
 Power at the sign-off workload is 115.17 mW, of which the macros take 77.47 mW. The scan chains
 keep their count and ports, and their lengths follow the square's placement
 (``build/flow/square/scan_chains.tsv``). ``make views RELEASE=1.2`` writes the views of the
-square layout into ``build/flow/views-1.2/``, the same files as under Views, and reads them back.
+square layout into ``build/flow/views-1.2/``, the same files as under Views, and reads them back;
+in the build folder of the release run of 7eb6894, all twelve read-backs passed.

@@ -196,6 +196,18 @@ was not reached or the figure was not taken.
      - \-
      - wire length 1,008,696 and 983,337 um
 
+   * - release-7eb6894
+     - 3db50bd and the 1.1 patch; square variant (7eb6894)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone: SIGNOFF PASS for 1.0, 1.1 and
+       the square, own checks passed on three layouts, views 1.2 read back 12 of 12 (release 1.2,
+       ``signoff_7eb6894.rst``)
+     - as before, all three layouts
+     - 0
+     - as before
+     - as before
+     - 0 router
+     - same DEFs as release-ab8eaf3 and square-f2ce6a3
+
 Records
 -------
 
@@ -228,3 +240,6 @@ Records
   release 1.1; ``units_square.png`` is its picture (``make square-picture-units``).
 - ``signoff_995b82a.rst``: the release command on the first release 1.2 candidate, the sign-off
   runs lost to the memory limit and run again, and the batched sign-off that followed.
+- ``signoff_7eb6894.rst``: the release run of 1.2, the three sign-off configurations in one
+  ``make signoff`` and the own checks on the three layouts, with the 1.2 hand-off views and the
+  lock compared in runs of its own.
