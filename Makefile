@@ -280,11 +280,12 @@ eco-loop:
 	done
 
 
-# RELEASE 1.2: THE SQUARE DERIVATIVE
+# RELEASE 1.3: THE SQUARE DERIVATIVE WITH SPARE CELLS
 # Release 1.1's netlist, the ECO's reference synthesis, laid out in full from its own
 # settings, floorplan and pin files under flow/square. Every layout target of release 1.0
 # serves it through square-TARGET, for example make square-grt or make square-eco. The
-# other 1.0 hooks are used as they are, since they find their objects by query.
+# other 1.0 hooks are used as they are, since they find their objects by query. Release
+# 1.2 was the same flow variant without spares, at commit 7eb6894.
 SQUARE_BUILD   = $(FLOW_BUILD)/square
 SQUARE_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/saki_efe/square
 SQUARE_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/saki_efe/square
@@ -295,21 +296,48 @@ SQUARE_VARS    = LAYOUT_VARIANT=square LAYOUT_CONFIG=flow/square/config.mk LAYOU
     SYNTH_REFERENCE=$(ECO_SYNTH) OUTLINE_CONFIG=flow/square/config.mk OUTLINE_RATIO=1.0 \
     BUMPS=signoff/saki_efe_square.bumps.toml SIGNOFF_CONFIG=signoff/saki_efe_square.toml OWN_CHECKS="$(SQUARE_CHECKS)" IR_SHARE=1.5
 SQUARE_CHECKS  = check-slvt check-outline check-clock-skew check-reset-x check-scan-shift check-idle-power \
-    check-mode-switch-netlist check-ir-worst
+    check-mode-switch-netlist check-ir-worst check-spares check-pins
 
 square-%: $(ECO_SYNTH)
 	$(MAKE) --no-print-directory $(SQUARE_VARS) $*
+
+# RELEASE 1.2 PINS
+# The 1.3 flow places its pins from flow/square/released_pins.tcl, written once from
+# release 1.2's pin placement. Sign-off rebuilds that stage from the release commit and
+# requires the same pin file before the stage serves as the start of the frozen check.
+RELEASE12_COMMIT = 7eb6894
+RELEASE12_BUILD  = build/release-1.2
+RELEASE12_STAGE  = $(RELEASE12_BUILD)/src/build/flow/orfs/results/asap7/saki_efe/square/3_2_place_iop
+RELEASED_PINS    = flow/square/released_pins.tcl
+RELEASED_PINS_SOURCE = release 1.2 (commit $(RELEASE12_COMMIT), stage 3_2_place_iop)
+
+release12-pins:
+	rm -rf $(RELEASE12_BUILD)
+	mkdir -p $(RELEASE12_BUILD)/src
+	git archive $(RELEASE12_COMMIT) | tar -x -C $(RELEASE12_BUILD)/src
+	$(MAKE) -C $(RELEASE12_BUILD)/src square-place-gp > $(RELEASE12_BUILD)/rebuild.log 2>&1 \
+	    || (tail -20 $(RELEASE12_BUILD)/rebuild.log; exit 1)
+	ODB=$(RELEASE12_STAGE).odb DEF=$(RELEASE12_STAGE).def $(PNR) flow/export.tcl
+	python3 scripts/pin_file.py $(RELEASE12_STAGE).def $(RELEASE12_BUILD)/pins.tcl "$(RELEASED_PINS_SOURCE)"
+
+check-released-pins:
+	sh scripts/released_pins.sh $(RELEASE12_BUILD)/pins.tcl $(RELEASED_PINS) $(RELEASE12_STAGE).def \
+	    $(RELEASE12_BUILD)/3_2_place_iop.def
+
+# Written once from the rebuilt stage. The file is committed, and the flow reads only it.
+released-pins-file:
+	python3 scripts/pin_file.py $(RELEASE12_STAGE).def $(RELEASED_PINS) "$(RELEASED_PINS_SOURCE)"
 
 # HAND-OFF VIEWS
 # Abstract LEF, netlist, SPEF, GDS, one SDC per mode and a Liberty model per mode and
 # corner, from the final layout. Each SDC and model is then read back in a fresh
 # session of the open timer, the SDC against the written netlist, and any warning, error
 # or missing view fails the target.
-# RELEASE=1.1 writes the views of the ECO's layout and RELEASE=1.2 those of the square
+# RELEASE=1.1 writes the views of the ECO's layout and RELEASE=1.3 those of the square
 # derivative, each into a folder of its own.
 RELEASE ?= 1.0
-VIEW_RESULTS = $(if $(filter 1.1,$(RELEASE)),$(ECO_RESULTS),$(if $(filter 1.2,$(RELEASE)),$(SQUARE_RESULTS),$(RESULTS)))
-VIEWS_DIR = $(FLOW_BUILD)/views$(if $(filter 1.1 1.2,$(RELEASE)),-$(RELEASE))
+VIEW_RESULTS = $(if $(filter 1.1,$(RELEASE)),$(ECO_RESULTS),$(if $(filter 1.3,$(RELEASE)),$(SQUARE_RESULTS),$(RESULTS)))
+VIEWS_DIR = $(FLOW_BUILD)/views$(if $(filter 1.1 1.3,$(RELEASE)),-$(RELEASE))
 VIEW_MODES = high low shift capture
 TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(mode):sdc $(mode):slow $(mode):fast)
 views:
@@ -400,6 +428,7 @@ ci:
 	signoff run signoff/saki_efe_square.toml -j $(THREADS) --early $(SQUARE_RESULTS)/3_5_place_dp.def \
 	    --out build/signoff-early-square
 	$(MAKE) square-check-floorplan
+	$(MAKE) square-check-pins CHECK_DEF=$(SQUARE_RESULTS)/3_5_place_dp.def
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(SYNTH_DIR)

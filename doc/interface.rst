@@ -10,9 +10,9 @@ on ``cry_in``, checks and strips the outer header and the trailer, and returns t
 the fabric on ``fab_out``. The block serves 256 SAs. Software reaches its registers and SA memories
 over an AHB-Lite slave on ``clk_fab``.
 
-This document states what is seen at the ports and registers of release 1.1 and of release 1.2,
-which has 1.1's function in a square outline. Section 11 lists the rules in which release 1.0
-differs. The internal structure, clocking and floorplan are in the plan
+This document states what is seen at the ports and registers of release 1.1 and of releases 1.2
+and 1.3, which have 1.1's function in a square outline. Section 11 lists the rules in which
+release 1.0 differs. The internal structure, clocking and floorplan are in the plan
 (``doc/plan.rst``).
 
 
@@ -1002,6 +1002,12 @@ Scan
 ``scan_mode`` = 1 puts ``clk_scan`` on the core and fab trees, also when the functional clock has
 stopped. ``scan_out`` is 0 while ``scan_mode`` is 0.
 
+Every flop is on a chain except the synchronizers, the clock mux flops and, in release 1.3, the
+spare flops (instances ``spare_*``). A spare flop holds no state of the design: its data, scan
+input and scan enable are tied low, its output is open, and its clock is the gated clock of its
+direction. A metal-only fix that puts a spare flop to use renames it, so that it leaves the
+``spare_*`` exclusion, and either stitches it into a chain or states how it is tested.
+
 Idle
 ----
 
@@ -1112,8 +1118,11 @@ decap the context), so their order is free.
 
 Release 1.1 adds sequence number exhaustion and a new ``ID`` value, and changes nothing else at
 the ports and registers. Release 1.2 is the layout of release 1.1's RTL in the square outline of a
-second chip, so each rule below that holds for 1.1 holds for 1.2, ``ID`` included. The register
-offsets and fields are the same in all three releases. The 1.0
+second chip, so each rule below that holds for 1.1 holds for 1.2, ``ID`` included. Release 1.3
+has release 1.1's function and release 1.2's abstract: the same pins, outline and timing budgets,
+with spare cells inside the block and a new floorplan of its macros. Each rule that holds for 1.1
+holds for 1.3, ``ID`` included. The register
+offsets and fields are the same in all four releases. The 1.0
 RTL missed one rule of this specification that 1.1 keeps: during a power-on with ``clk_fab``
 stopped, its ``ahb_irq`` showed the power-up state of the interrupt registers instead of 0.
 
@@ -1123,7 +1132,7 @@ stopped, its ``ahb_irq`` showed the power-up state of the interrupt registers in
 
    * - Rule
      - Release 1.0
-     - Releases 1.1 and 1.2
+     - Releases 1.1, 1.2 and 1.3
    * - ``SEQ`` of an SA at 2^64 - 1
      - counts on modulo 2^64, a wrap is not detected
      - saturates, the SA is exhausted (section 3)

@@ -184,13 +184,22 @@ result m4_tracks [expr {$off_track == 0 && $pins > 0}] "$off_track of $pins macr
 # SCAN FLOPS
 # Every plain flop but those of the synchronizers and clock muxes is a scan flop, and
 # every scan enable hangs on scan_en through buffers, hold buffers or inverter pairs.
+# Spare flops stand outside the chains with their scan enables tied, and are counted
+# apart.
 set excluded {u_core_clk_mux.* u_core_scan_mux.* u_fab_scan_mux.* *sync*}
 set plain 0
 set scan 0
 set loose 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
+    if {[string match spare_* $name]} {
+        if {[string match SDFH* $master]} {
+            incr spare_flops
+        }
+        continue
+    }
     if {[string match DFFHQN* $master]} {
         set skip 0
         foreach pattern $excluded {
@@ -231,7 +240,7 @@ foreach inst [$block getInsts] {
     }
 }
 result scan_flops [expr {$plain == 0 && $scan > 0 && $loose == 0}] \
-    "$scan scan flops, $plain plain flops left, $loose scan enables not on scan_en"
+    "$scan scan flops, $plain plain flops left, $loose scan enables not on scan_en, $spare_flops spare flops apart"
 
 # ROUTING LAYERS
 # Signals on M2 to M7 by the flow's settings, pins on M4 to M7, and M8 and M9 for the

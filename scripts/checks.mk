@@ -34,6 +34,25 @@ check-outline:
 check-clock-skew:
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) clock-skew STAGE=6_final
 
+# SPARE CELLS AND RELEASED PINS
+# The spare inventory is written beside the check's log.
+check-spares:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/spare_check.py $(CHECK_DEF) $(CHECKS_BUILD)/spares.tsv > $(CHECKS_BUILD)/spares.log 2>&1; \
+	    status=$$?; cat $(CHECKS_BUILD)/spares.log; exit $$status
+
+# Every signal pin of the layout where the released pin file puts it, in the same order.
+check-pins:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 scripts/pin_file.py $(CHECK_DEF) $(CHECKS_BUILD)/pins.tcl || { echo "CHECK pins missing equal FAIL"; exit 1; }
+	@tail -n +2 $(RELEASED_PINS) > $(CHECKS_BUILD)/pins_released.tcl
+	@tail -n +2 $(CHECKS_BUILD)/pins.tcl > $(CHECKS_BUILD)/pins_layout.tcl
+	@if diff $(CHECKS_BUILD)/pins_released.tcl $(CHECKS_BUILD)/pins_layout.tcl > $(CHECKS_BUILD)/pins.diff; then \
+	    echo "CHECK pins equal equal PASS"; \
+	else \
+	    head -6 $(CHECKS_BUILD)/pins.diff; echo "CHECK pins differ equal FAIL"; exit 1; \
+	fi
+
 # SIMULATION
 check-reset-x:
 	sh scripts/reset_x.sh $(CHECK_NETLIST)
@@ -114,7 +133,8 @@ own-checks:
 # SIGN-OFF
 # From a clean checkout: the flow to the final 1.0 layout, the release 1.1 ECO on it and the
 # square derivative's full layout, then the check that the rebuilt 1.0 and 1.1 layouts equal
-# the released ones, and for each layout the sign-off command and the project's own checks.
+# the released ones, the rebuild of release 1.2's pin stage and its comparison with the pin
+# file, and for each layout the sign-off command and the project's own checks.
 # Each step runs even when one before it failed. SIGNOFF_FLAGS adds options to the sign-off
 # command (--release for a release run).
 SIGNOFF_FLAGS ?=
@@ -134,6 +154,8 @@ signoff:
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(FLOW_TARGET) || failed="$$failed flow"; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) square-eco || failed="$$failed flow-square"; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) check-released || failed="$$failed released-layouts"; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) release12-pins || failed="$$failed release-1.2-pins"; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) check-released-pins || failed="$$failed released-pins"; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) bump-sources || failed="$$failed bump-sources"; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) square-bump-sources || failed="$$failed bump-sources-square"; \
 	mkdir -p build/signoff; \

@@ -1,6 +1,7 @@
 # SLVT share of the standard cells in a DEF (DEF) or a netlist (NETLIST). Fill, decap
 # (LEF class CORE SPACER) and tap cells (CORE WELLTAP) are not counted, and macros are
-# not standard cells. LIMIT is the largest share in percent.
+# not standard cells. Spare cells (spare_*) are counted apart, so that they neither
+# dilute nor pad the share. LIMIT is the largest share in percent.
 set limit [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 28.0}]
 set design ""
 
@@ -40,6 +41,7 @@ if {[info exists ::env(DEF)] && $::env(DEF) ne ""} {
 
 # COUNT
 set counts [dict create R 0 L 0 SL 0]
+set spares [dict create R 0 L 0 SL 0]
 set skipped 0
 set others {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -47,6 +49,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[$master isBlock]} continue
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
         incr skipped
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt
+        dict incr spares $vt
         continue
     }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
@@ -69,6 +76,9 @@ if {$total == 0} {
 set share [expr {100.0 * [dict get $counts SL] / $total}]
 puts [format "slvt_share: %s: %d standard cells (%d SLVT, %d LVT, %d RVT), %d fill, decap and tap cells left out" \
     $design $total [dict get $counts SL] [dict get $counts L] [dict get $counts R] $skipped]
+puts [format "slvt_share: %d spare cells apart (%d SLVT, %d LVT, %d RVT)" \
+    [expr {[dict get $spares R] + [dict get $spares L] + [dict get $spares SL]}] \
+    [dict get $spares SL] [dict get $spares L] [dict get $spares R]]
 if {$share <= $limit} {
     puts [format "CHECK slvt_share %.2f%% %s%% PASS" $share $limit]
     exit 0

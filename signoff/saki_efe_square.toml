@@ -7,11 +7,20 @@ bumps = "signoff/saki_efe_square.bumps.toml"   # the bump model of the square fl
 layout = "6_final"                         # a stage of the flow: -D layout=3_5_place_dp while working
 
 # The sources and bench are release 1.1's, and the reference for equivalence is the same
-# synthesis as the ECO's. The layout is the square flow variant, built in full.
+# synthesis as the ECO's. The layout is the square flow variant, built in full, with spare
+# cells, which need no entry here.
 [files]
 synth = "build/eco/seq_exhausted/synth/saki_efe.v"
 def = "build/flow/orfs/results/asap7/saki_efe/square/$layout.def"
 gds = "build/flow/orfs/results/asap7/saki_efe/square/6_final.gds"
+
+# RELEASED BOUNDARY
+# Release 1.2's pin placement stage, rebuilt from its release commit by make release12-pins.
+# make check-released-pins copies it here only when it gives the committed pin file.
+[frozen]
+start = "build/release-1.2/3_2_place_iop.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 keeps the abstract of release 1.2, which the second chip's top has placed and routed to"
 
 # MODES
 [[mode]]
@@ -160,3 +169,36 @@ build = "sh tests/cases/faults/tall_outline.sh"
 command = "make square-check-outline $(test -f build/faults/outline/6_final.def && echo CHECK_DEF=build/faults/outline/6_final.def)"
 says = "height 1.5000 times the width"
 needs = ["build/flow/orfs/results/asap7/saki_efe/square/6_final.def", "build/eco/seq_exhausted/synth/saki_efe.v"]
+
+# A pin moved by one M4 track in the final layout must fail the frozen check.
+[[fault]]
+name = "moved_pin"
+build = "sh tests/cases/faults/moved_pin.sh"
+fails = "frozen"
+needs = ["build/flow/orfs/results/asap7/saki_efe/square/6_final.def", "build/release-1.2/3_2_place_iop.def"]
+
+# A pin moved in the committed pin file must fail the comparison with the rebuilt release 1.2.
+[[fault]]
+name = "moved_released_pin"
+patch = "tests/cases/faults/moved_released_pin.patch"
+command = "make check-released-pins"
+says = "CHECK released_pins differ"
+needs = ["build/release-1.2/pins.tcl", "build/release-1.2/src/build/flow/orfs/results/asap7/saki_efe/square/3_2_place_iop.def"]
+
+# The spare check must fail on a copy of the layout without the cluster nearest the south-west
+# corner, whose cells then lie about 25 um from the next cluster.
+[[fault]]
+name = "removed_spare_cluster"
+build = "sh tests/cases/faults/spare_cluster.sh build/flow/orfs/results/asap7/saki_efe/square/6_final.def build/faults/spares/6_final.def 2.2,3.3"
+command = "make square-check-spares CHECK_DEF=build/faults/spares/6_final.def"
+says = "OVER 20 um"
+needs = ["build/flow/orfs/results/asap7/saki_efe/square/6_final.def"]
+
+# The spare check must fail on a spare that placement could still move.
+[[fault]]
+name = "placed_spare"
+build = "sh tests/cases/faults/placed_spare.sh"
+command = "make square-check-spares CHECK_DEF=build/faults/spares/placed.def"
+says = "is PLACED, not FIXED"
+needs = ["build/flow/orfs/results/asap7/saki_efe/square/6_final.def"]
+

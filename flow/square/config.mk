@@ -31,10 +31,12 @@ export CORE_AREA = 2.160 3.240 219.780 218.970
 export MACRO_PLACEMENT_TCL = $(SQUARE_DIR)macros.tcl
 export MACRO_ROWS_HALO_X   = 5
 export MACRO_ROWS_HALO_Y   = 5
-export IO_CONSTRAINTS      = $(SQUARE_DIR)pins.tcl
+# The pins are release 1.2's, placed from the file that scripts/pin_file.py wrote from
+# its pin placement, so the second chip's top keeps its routing to the block.
+export FOOTPRINT_TCL       = $(SQUARE_DIR)released_pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
-export SCAN_EXCLUDE        = u_core_clk_mux.* u_core_scan_mux.* u_fab_scan_mux.* *sync*
+export SCAN_EXCLUDE        = u_core_clk_mux.* u_core_scan_mux.* u_fab_scan_mux.* *sync* spare_*
 
 # PLACEMENT
 export PLACE_DENSITY          = 0.62
@@ -43,8 +45,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/power_check.tcl
 
-# SCAN CHAINS
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# SCAN CHAINS AND SPARE CELLS
+# The spares go in after the chains are stitched and before timing repair, so they stand
+# outside the chains and repair and legalization work around them.
+export POST_GLOBAL_PLACE_TCL = $(SQUARE_DIR)post_global_place.tcl
+export SPARE_PITCH           = 17
+export SPARE_REACH           = 19.5
+export SPARE_BUFFER          = BUFx2_ASAP7_75t_R
+# Tied clock pins read as unclocked registers in every mode, so each spare flop's clock
+# joins the gated clock leaf of its lane.
+export SPARE_CLOCK           = gated
 export SCAN_CHAIN_REPORT     = $(PROJECT_DIR)/build/flow/square/scan_chains.rpt
 export SCAN_CHAIN_TABLE      = $(PROJECT_DIR)/build/flow/square/scan_chains.tsv
 
