@@ -451,3 +451,148 @@ requirements and the amended plan (Q1 to Q5). The fixes are in ``doc/plan.rst`` 
      - No change. The strip west of T0 is 5 um of rows, which holds the port registers, and the
        fab port budgets are met at sign-off.
      - port budget items of the sign-off run's slack check
+
+
+Release 1.3: the square derivative with spare cells
+===================================================
+
+Release 1.3 adds spare cells to the derivative and cleans up its global route, with release
+1.2's boundary kept. Its plan was reviewed twice: once by two readers of the requirements and
+the whole plan (S1 to S4 and the minor points S5 to S8), and once more, after the first
+arrangement with spares was drawn, by a reader who had only the requirements and the amended
+plan (V1 to V8). The fixes are in ``doc/plan.rst`` (Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The spares, flops included, go in after global placement with ``dont_touch``, so about
+       180 ``SDFH`` flops are in the database when the tree is built. A ``dont_touch`` flop
+       stops the tree builder, so no trial ever reaches global route.
+     - serious
+     - ``dont_touch`` on the spare gates and tie cells only. The spare flops are fixed but free.
+     - every floorplan trial of 1.3 reached global route (``runs/floorplan_square.rst``); the
+       spare check counts 266 flops on the final layout
+   * - S2
+     - Spare flops with tied clock pins read as registers with no clock in the timing check of
+       sign-off and of CI's early run.
+     - serious
+     - The early run on the first placed trial listed 274 such pins in every mode, so each spare
+       flop's clock joins the gated clock leaf of its lane (``SPARE_CLOCK = gated``).
+     - the early run on trial 1 (failed, 274 pins) and on trial 12 (passed), the idle power check
+       on the final layout
+   * - S3
+     - T0 and its halo leave a 5 um strip of rows along the west edge with the ``fab`` port
+       registers, which no grid point reaches. A cell at (4.7, 107) um is 29 to 54 um from the
+       nearest cluster.
+     - serious
+     - Clusters go by coverage: a grid, then one more cluster wherever a row point is still too
+       far from every cell of a cluster. The check holds every standard cell to 20 um of each
+       spare type.
+     - ``make square-check-spares`` on the final layout, and its planted fault (one cluster
+       removed) in the sign-off configuration
+   * - S4
+     - With the frozen start and the 1.3 pins both taken from a rebuild of 1.2, a tool change
+       that moves a cell of 1.2's first global placement reassigns pin slots, and 1.3 and its
+       reference move together while the abstract differs from the one the second chip uses.
+     - serious
+     - A pin file written once from 1.2's pin placement is committed with its generator, and
+       the 1.3 flow places the pins from it. ``make signoff`` rebuilds 1.2's pin stage, requires
+       the same pin file, and only then uses that stage as the frozen start.
+     - ``make check-released-pins`` and the frozen check, each with a planted fault (a pin moved
+       by one M4 track) in the sign-off configuration
+   * - S5
+     - The spare flops match no scan exclusion, so stitched before them they would break a chain
+       with a tied clock, and stitched after them they stand off the chains without a rule.
+     - minor
+     - The spares go in after the stitch, their pattern joins ``SCAN_EXCLUDE``, and the scan
+       rule of ``doc/interface.rst`` names them.
+     - ``make square-check-scan-shift`` through every chain, ``make square-check-floorplan``
+       (scan flops, with the spare flops counted apart)
+   * - S6
+     - Reading the rebuilt 1.2 stage at build time would add a 1.2 rebuild to CI, which already
+       took 1,252 s against its 20-minute aim.
+     - minor
+     - The committed pin file; CI compares the placed layout's pins with it.
+     - CI's time, ``make square-check-pins`` in CI
+   * - S7
+     - The rows outside macros and halos are about 28,600 um2, not 32,000, and a cluster is
+       about 1.6 um2.
+     - minor
+     - The counts in the plan follow the layout.
+     - the spare check's counts and area
+   * - S8
+     - The clock root could move off the holdback channel with a new arrangement of the banks.
+     - minor
+     - The root is found from the banks facing across the channel, 8 um above it, in every
+       arrangement.
+     - skew and insertion at each trial (``runs/floorplan_square.rst``)
+   * - V1
+     - The pin file and the frozen start both rest on rebuilds of 1.2's pin stage. A tool change
+       before the file was written would move a pin in both, and the check would pass against a
+       boundary that differs from the one handed to the second chip.
+     - serious
+     - The pin file was compared once with the pins of release 1.2's final layout, rebuilt from
+       7eb6894 to a DEF whose sha256 equals the released one (a5abe3c3...): all 2,553 equal. The
+       1.3 layout's pins are compared with the file directly, in CI on the placed layout and in
+       the own checks on the final one. The rebuild comparison stays, so that a tool change that
+       moves pins is seen.
+     - ``runs/signoff_square13.rst``, ``make square-check-pins`` (seen to fail on a moved pin)
+   * - V2
+     - The frozen table keeps the boundary's geometry, not its timing. A moved clock root or a
+       new tree changes the forwarded clocks and the port arcs of the views that the top was
+       timed against.
+     - serious
+     - The port budgets of the specification hold at sign-off as before, and the views of 1.3 are
+       reissued. The integration notes give 1.3's port timing and clock figures beside 1.2's and
+       say that the top must read the 1.3 views. No tolerance against 1.2's arcs is checked.
+     - sign-off slack check (port budgets), ``make views RELEASE=1.3``, ``doc/integration.rst``
+   * - V3
+     - FP6 was judged with its own pin placement, and the clock root follows the banks while the
+       clock pins stay at 1.2's place.
+     - serious
+     - Every 1.3 trial ran with the released pin file and the spares. The root moved 10 um east
+       of 1.2's with the banks, and insertion and skew were measured in both modes at each trial
+       and on the final layout.
+     - ``runs/floorplan_square.rst``, ``make square-check-clock-skew``
+   * - V4
+     - "Timing nearly met" had no number, overflow outside the three areas was not counted, and
+       the trials might run without the spares.
+     - serious
+     - The gate is stated in numbers in the plan, the record gives overflow in every area (the
+       decap lane too), and every trial ran with the spares. The limits stay the locked ones.
+     - ``runs/floorplan_square.rst``
+   * - V5
+     - Placement held row points to 18 um of a gate strip's centre, which does not bound the
+       distance to a spare at the strip's other end, and the planted fault could pass.
+     - minor
+     - Placement now measures to the farthest cell of a cluster with a 19.5 um bound. The planted
+       faults remove the south-west corner's cluster, whose cells are then far beyond 20 um, and
+       leave one spare flop movable.
+     - ``make square-check-spares`` and its two faults in the sign-off configuration
+   * - V6
+     - A spare flop put to use by a metal fix keeps its ``spare_*`` name and stays excluded from
+       the scan checks, and equivalence of the unused spares was not settled.
+     - minor
+     - The scan rule requires the fix to rename a used spare flop and to stitch it or state its
+       test. Sign-off's equivalence, structure and frozen checks passed with the unused spares.
+     - ``doc/interface.rst`` (Scan), sign-off run of the 1.3 layout
+   * - V7
+     - ``ID`` stays 0x5AEF0110, so software can't tell a metal-fixed part from 1.3.
+     - minor
+     - Not taken: release 1.3 keeps the 1.1 netlist, and ``ID`` is folded into the AHB read
+       logic. A later metal fix that changes function must change ``ID`` with spare gates in that
+       logic or be told apart by the chip's own revision.
+     - open, ``doc/integration.rst``
+   * - V8
+     - The plan counted 15 cells a cluster, gave the spare area as a share of cells and macros,
+       and tied the flops' scan inputs both high and low.
+     - minor
+     - Corrected: 14 cells, the share of the standard-cell area, and the ties as built.
+     - the spare check's counts and area

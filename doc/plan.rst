@@ -1092,3 +1092,178 @@ In the second chip the top's own drop adds to the block's, so the 2% (14 mV a ra
 out between them. The block keeps 1.5% (10.5 mV) a rail at every bump shift checked, and the top
 budgets 0.5% (3.5 mV) for this slot. ``make square-check-ir-worst`` holds the block to its share,
 and ``doc/integration.rst`` gives the measured drops and what they leave for the top.
+
+
+Release 1.3: the square derivative with spare cells
+===================================================
+
+Release 1.2 went to the second chip, whose top has placed its abstract. Before that chip's base
+layers are made, the derivative gets spare cells, so that a later functional fix can be made in
+the metal and via layers alone, and a cleaner global route. Release 1.3 is release 1.2 with these
+two changes inside the block and none at its boundary. The RTL, function, registers and ``ID``
+(release 1.1's), the netlist (the 1.1 synthesis), modes, clocks, port budgets, macros, targets
+and locked limits stay. The die, the core and every pin's shape, layer, position and order stay
+exactly those of release 1.2, so the second chip's top keeps its routing to the block.
+
+Released pins
+-------------
+
+The pins of release 1.2 are the reference, not a rebuild of them. Release 1.2 placed its pins
+from constraints at the flow's pin placement stage (``3_2_place_iop``), after a first global
+placement, so a tool change that moved any cell there could move pins. We wrote a pin file once
+from that stage of the release commit (7eb6894) with ``scripts/pin_file.py``:
+``flow/square/released_pins.tcl`` holds one ``place_pin`` command for each of the 2,553 signal
+pins, with its layer, centre and size, edge by edge in pin order. The 1.3 floorplan places the
+pins from it, so neither CI nor a square build needs the old commit.
+
+``make signoff`` rebuilds that stage from 7eb6894 (``make release12-pins``) and requires that it
+gives the same pin file (``make check-released-pins``). Only then does the rebuilt stage become
+the start of the ``[frozen]`` table of ``signoff/saki_efe_square.toml``, which keeps ports, pins,
+pin order and outline. A rebuild that moved a pin fails the comparison instead of passing 1.3
+against a moved reference.
+
+Spare cells
+-----------
+
+A framing engine's fixes after tape-out are small: an inverted or extra term in an enable, a
+changed compare, one more status bit or pipeline register. Each spare cluster holds the cells for
+such a fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - inverted term, polarity fix
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - extra term in an enable
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - extra term in an enable
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - two-way select, compare bit
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - two-way select, compare bit
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - compare, parity
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - the buffer that repair uses most (7,462 of the buffers on the first placed trial)
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - status bit or pipeline register
+   * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - the cluster's own ties
+
+A cluster is 14 cells and 1.79 um2, in two strips on neighbouring rows: the gates and ties
+(3.94 um) and the two flops (2.70 um). Every spare is of regular threshold voltage, so the SLVT
+share and leakage barely move.
+
+Placement is by coverage, measured as the check measures it. Clusters go on a grid of 17 um over
+the core, each at the nearest free spot of the rows within 8.5 um of its grid point. Then,
+wherever a row point (one a micron along every row) is farther than 19.5 um, along x plus y,
+from the farthest cell of every cluster, one more cluster goes at the farthest such point, until
+none is left. Taking the farthest cell of a cluster bounds the distance to each spare type, and
+the 0.5 um left under the check's 20 um covers a cell's half width. The rows west of T0, which
+hold the ``fab`` port registers, get clusters of their own this way. On the release layout this
+gives 133 clusters, 1,862 cells and 238.5 um2: 2.4% of the standard-cell area of the synthesis
+(10,142 um2) and 1.0% of the rows that 48% leaves free.
+
+Inputs are tied to the cluster's own tie cells (NAND2, AOI22 and XOR2 inputs high, INV, NOR2,
+OAI22 and buffer inputs low, and each flop's data, scan input and scan enable low), and outputs
+are left open. The gates and tie cells are ``dont_touch`` and fixed. The flops are fixed but not
+``dont_touch``, because a ``dont_touch`` flop stops the clock tree builder.
+
+With their clocks tied as well, the early sign-off run on the first placed trial listed the 274
+spare flop clock pins as register clock pins with no clock, in every mode. So each spare flop's
+clock joins the gated clock leaf of its lane instead: ``u_enc_cg.u_icg`` north of the lane
+boundary and ``u_dec_cg.u_icg`` south of it. They then sit on a gated tree, so idle power does
+not change, and the tree builder balances them as any other sink.
+
+The spares go in after the scan chains are stitched (``POST_GLOBAL_PLACE_TCL``, after
+``flow/scan_stitch.tcl``) and before timing repair, so that repair and detailed placement
+legalize around them. The spare flops stand outside the chains. Their names (``spare_*``) join
+the scan exclusions of the square settings and the scan rule of ``doc/interface.rst``. An ECO
+that puts a spare flop to use renames it, so that it leaves the exclusion and the scan checks
+see it, keeps its clock on its lane's leaf or moves it to the nearest leaf net of its domain,
+and either stitches it into a chain (its scan input and enable are only tied) or states how the
+new register is tested. Unused spares need no entry in the sign-off configuration: its
+equivalence, structure and frozen checks passed with them in place.
+
+Synthesis counts do not change, and the starting utilization stays that of the synthesis, since
+the spares take about 1% of the rows that 48% leaves free. Figures that count the design's cells
+(the SLVT share, cells by unit) leave the spares out and give them apart.
+
+``make square-check-spares`` measures the spares on the final layout (``scripts/spare_check.py``).
+It counts them by type, counts the clusters, checks that each cluster holds the full mix and that
+every spare is fixed, and finds the largest distance, along x plus y, from any standard cell to
+the nearest spare of each type, held to 20 um. It writes the inventory (name, cluster, type,
+master, location, orientation) for the next metal-only ECO. The sign-off configuration plants two
+faults for it: the cluster nearest the south-west corner removed from a copy of the layout,
+whose corner cells are then about 36 um from a spare, and one spare flop left movable.
+
+Floorplan
+---------
+
+The 1.3 floorplan starts from FP6 of ``runs/floorplan_square.rst``, which left 94 tracks of
+overflow at global route, and keeps its macros. FP6 showed three causes:
+
+- Around the holdback channel, write data from the staging registers crossing the east banks on
+  M6, the only free horizontal layer over the macros. The staging registers sit east of the decap
+  contexts, beside the ``cry_in`` ingress that feeds them.
+- At the sequence files, nets crossing ``u_seq_ram1`` on M6 between the channel of the pair and
+  the load value registers, which the placer put east of the pair next to the AHB registers.
+- In the encap lane, single tracks over the datapath between x 90 and 145 um.
+
+Each trial is judged at global route by the overflow by area (``scripts/congestion_bins.py`` on
+the router's congestion report), the worst setup slack by path group at SS in high mode
+(``flow/square/groups.tcl``), the clock skew and insertion delay at SS in both functional modes,
+and the floorplan picture, and from the fifth trial on by the router's markers after detailed
+routing too. The gate for detailed routing is no overflow in the encap lane, around the holdback
+channel and at the sequence files, data setup slack at global route no worse than -20 ps at SS in
+high mode outside the clock mux's status synchronizer, and a final layout within 350 ps of
+insertion and 80 ps of skew in both modes. The trials and their figures are in
+``runs/floorplan_square.rst``.
+
+Two findings of the trials set the arrangement:
+
+- Nearly every overflowing routing cell lies next to an M5 strap of the grid. The stacks of cuts
+  from M5 to M8 under each M8 strap have M6 pads that take the M6 tracks of a whole routing cell,
+  and M6 is the only layer that crosses a macro from east to west. Stacks of two rows of cuts
+  instead of seven cut the overflow to a few tracks, but raised the drop at the worst bump shift
+  to 1.8 to 1.95%, over the block's 1.5%. The grid therefore stays that of release 1.2.
+- ``fakeregfile_128x64`` routes clean only facing east at some places: a file facing west, and
+  files facing east at x 135 and 178 um, left 320 to 490 router markers at their pins, where the
+  file's M4 supply rails start 24 nm from its signal pins on the same tracks. So the files can't
+  face each other across a channel as FP6 had them, and every arrangement was routed in detail.
+
+The built arrangement (T19 of the record) keeps FP6's templates, the holdback banks paired by half
+across their 20 um channel and the decap contexts, with these changes:
+
+- The holdback block stands 15 um east of T2 instead of 5 um, so that T2's read data, whose pins
+  face east, have rows in front of them. The clock root moves with the channel, to about
+  (141.5, 127.8) um.
+- The sequence files stand on the holdback's east column, both facing east towards the AHB
+  registers and the sequence pipeline, with a 20 um channel between them. On the west column they
+  stood in front of T2's pins, and the pipeline split across them.
+- The files stand 15 um above the east column. At 5 um the rows between them, closed on three
+  sides by macros, held clock and repair buffers that dropped 1.6% at the worst bump shift.
+
+It leaves 63 tracks of overflow at global route (1 around the holdback channel, 35 at the
+sequence files and 26 in the encap lane), single tracks next to the M5 straps, and was routed in
+detail with no marker. That misses the plan's criterion after more than three arrangements
+founded on the reports, so the figure and its cause stay listed. The best overflow found was
+4 tracks, with stacks of two rows that the drop budget does not allow.
+
+The clock root stays 8 um above the holdback channel in every arrangement, since
+``flow/square/clock_root.tcl`` finds it from the banks' positions. The clock pins stay where
+release 1.2 put them, at 59% of the width, so the raw clocks now run about 8 um east to the root.

@@ -235,3 +235,237 @@ router left no marker on it. FP6 has the least overflow found (94 tracks, 14 aro
 channel, 21 in the encap lane) and is the starting point for a later layout of the square: the
 write data's approach to the east banks, the sequence pipeline's split and the encap lane's
 density are what it still has to solve.
+
+Release 1.3: trials with spare cells
+====================================
+
+Release 1.3 starts from FP6 with the spare cells in and the pins placed from release 1.2's pin
+file (``flow/square/released_pins.tcl``), so every trial below has the final boundary and about
+1,900 spare cells. Each was run with ``make square-grt`` or ``make square-final`` at 8 threads
+in a copy of the working tree, several side by side. Overflow is in tracks over the adjusted
+capacity from the router's report after the repair at global route, split by area with
+``scripts/congestion_bins.py``: the sequence files' area is the pair with 10 um round it, the
+holdback's the 2 x 2 block with 10 um round it, and the encap lane the north half outside both.
+Slack is the worst setup slack at SS in high mode on the globally routed database
+(``flow/square/groups.tcl``). Insertion and skew are those of the tree at SS, with estimated
+wires (``make square-clock-skew STAGE=4_cts``), which read 30 to 40 ps above the final layout's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 16 10 8 12 12
+
+   * - Trial
+     - Change
+     - Overflow: total (holdback / sequence files / encap lane)
+     - Wire length (um)
+     - Router markers
+     - Slack: ``fab`` inputs / macro outputs (ps)
+     - Low mode, SS: insertion / skew (ps)
+   * - T1
+     - FP6 with spares (clocks tied) and the released pins
+     - 66 (11 / 38 / 17)
+     - 981,500
+     -
+     - -3.5 / +71.1
+     - 358.4 / 65.7
+   * - T2
+     - T1 with the sequence pipeline's registers in a placement region between and over the
+       files, and the macro grid's M5 straps at 5.4 um
+     - 118 (21 / 58 / 36)
+     - 1,030,091
+     -
+     - -22.6 / +27.4
+     - 351.8 / 57.9
+   * - T3
+     - T2 at a placement density of 0.58
+     - 110 (23 / 72 / 14)
+     - 1,046,406
+     -
+     - -16.8 / +56.4
+     - 361.3 / 72.1
+   * - T4
+     - T1 with the macro grid's M5 straps at 5.4 um alone
+     - 79 (12 / 44 / 22)
+     - 988,810
+     -
+     - +23.3 / +4.6
+     - 354.3 / 59.9
+   * - T5
+     - T1 with the spare flops' clocks on the gated leaves (the 1.3 scheme)
+     - 70 (12 / 35 / 23)
+     - about 981,000
+     - 324
+     -
+     -
+   * - T6
+     - T5 with two rows of cuts in every M5 to M8 stack instead of seven
+     - 33 (3 / 21 / 8)
+     - 982,931
+     -
+     - +10.2 / +28.3
+     - 357.7 / 55.5
+   * - T7
+     - T5 with four rows of cuts
+     - 62 (7 / 33 / 22)
+     - 982,176
+     -
+     - -1.7 / +71.7
+     - 358.1 / 58.4
+   * - T8
+     - T6 with ``u_seq_ram1`` facing east (MY)
+     - 38 (6 / 30 / 2)
+     - 1,002,598
+     - 0
+     - -3.0 / +53.1
+     - 354.4 / 54.1
+   * - T9
+     - T8 with the two files stacked in one column
+     - 193 (5 / 185 / 3)
+     - 991,532
+     - 0
+     - -22.3 / +47.2
+     - 357.3 / 59.6
+   * - T10
+     - T8 with the holdback block 15 um from T2 instead of 5 um
+     - 7 (0 / 3 / 3)
+     - 1,006,929
+     - 328
+     - -34.5 / +35.2
+     - 365.2 / 71.2
+   * - T11
+     - T8 with the files on the holdback's east column
+     - 11 (4 / 0 / 7)
+     - 970,321
+     - 492
+     - +0.8 / +63.7
+     - 356.0 / 58.4
+   * - T12
+     - T10 and T11 together
+     - 4 (0 / 1 / 3)
+     - 986,873
+     - 0
+     - -4.7 / +36.1
+     - 361.6 / 65.1
+   * - T13
+     - T12 at a placement density of 0.58
+     - 6 (0 / 0 / 5)
+     - 997,907
+     - 0
+     - -10.7 / +38.6
+     - 358.3 / 64.4
+   * - T14
+     - T12 at a placement density of 0.60
+     - 5 (0 / 0 / 5)
+     - 987,459
+     - 0
+     - -6.0 / +49.3
+     - 361.3 / 68.9
+   * - T15
+     - T12 with seven rows of cuts over the macros, two in the rows
+     - 18 (0 / 17 / 1)
+     - 989,246
+     - 0
+     - -6.6 / +73.7
+     - 361.6 / 57.4
+   * - T17
+     - T12 with seven rows of cuts everywhere, the grid of release 1.2
+     - 38 (1 / 12 / 25)
+     - 986,401
+     - 0
+     - -12.3 / +61.5
+     - 356.6 / 60.8
+   * - T18
+     - T12 with two rows of cuts over the macros, seven in the rows
+     - 41 (1 / 0 / 36)
+     - 989,416
+     - 0
+     - -12.5 / +43.1
+     - 366.2 / 70.6
+   * - T19
+     - T17 with the sequence files 15 um above the east column instead of 5 um (built as 1.3)
+     - 63 (1 / 35 / 26)
+     - 999,314
+     - 0
+     - -8.6 / +64.7
+     - 361.8 / 69.1
+   * - T20
+     - T17 with a placement blockage over the rows between the sequence files
+     - 56 (1 / 5 / 47)
+     - 996,083
+     - 0
+     - -10.0 / +80.0
+     - 363.0 / 71.6
+
+T10 and T11 also left one and four tracks in the decap lane, T18 four, T19 one, T20 three and T13
+one. T16 (seven rows over the macros, three in the rows) reached 18 tracks and was stopped before
+its drop was measured.
+
+First trial and the spare flop clocks
+-------------------------------------
+
+T1 reached global route, so spare flops that are fixed but not ``dont_touch`` leave the tree
+builder alone. Its early sign-off run (``signoff run --early`` on the placed DEF) failed the
+constrained check on the tied spare clocks::
+
+    FAIL  constrained  28 of 33 items passed, 540 s
+            fail clock/high: 274 register clock pins have no clock: spare_000_sdfh_0/CLK, ...
+            fail registers: 274 registers are clocked in no mode: spare_000_sdfh_0/CLK, ...
+
+From T5 on, each spare flop's clock is joined to the gated clock leaf of its lane. The early run
+on T12's placed DEF then passed every item of the constrained, exceptions and sdc checks
+(33 of 33, 3 of 3, 41 of 41).
+
+Causes and fixes
+----------------
+
+In T1 the overflow lay in three places, as in FP6: over the east banks, where the holdback write
+data from the staging registers east of the decap contexts cross to the channel, over
+``u_seq_ram1`` between the sequence pipeline in the channel of the pair and its load value
+registers near the AHB registers, and in the encap lane. A placement region for the sequence
+pipeline (T2) kept its registers together but pushed its logic out of the region, and the
+overflow at the files rose. Spreading the cells (T3, T13, T14) moved single tracks about.
+
+Almost every overflowing routing cell lay next to an M5 strap of the grid, in the core and over
+the macros. Each strap has a stack of cuts up to M8 under every M8 strap, and with seven rows of
+cuts the stack's M6 pad covers the M6 tracks of a whole routing cell. M6 is the only layer that
+crosses a macro from east to west, so every crossing of a macro meets these pads. Two rows of
+cuts (T6) halved the overflow, and four (T7) did little. Halving the number of macro straps (T4)
+did not help, because the strap next to each pin edge stayed.
+
+T5 also showed that the files can't face each other. Routed in detail, it left 324 markers, all
+at the pins of ``u_seq_ram1``, which faced west (R0): the file's M4 supply rails start 24 nm from
+its signal pins on the same tracks. Facing east, as in release 1.2, the same file routed clean
+(T8). In T10 and T11 a file facing east also left 328 and 492 markers at its pins, at x 135 and
+178 um, while at 96.6, 106.6, 125.0, 149.9, 159.9 and 188.2 um it routed clean. We did not find
+the cause, so every later trial was routed in detail and its markers read.
+
+With both files facing east, their shared write data crossed ``u_seq_ram1``, and the files still
+stood in front of T2, whose pins face east. T10 moved the holdback block (and the files on it) 10
+um east, which gave T2's read data rows in front of its pins. T11 put the files on the holdback's
+east column, east of the clock root and next to the AHB registers. Together (T12) they left 4
+tracks, one over ``u_seq_ram1`` and three single tracks in the encap lane, all at M5 straps.
+
+The drop decided the grid. At the worst bump shifts, T8 dropped 12.6 mV (1.80%) on VDD and
+12.7 mV (1.82%) on VSS at the sequence files, and T15 up to 13.7 mV (1.95%) on VSS at the
+``cry_clk`` clock buffer between the files, against the block's share of 1.5%
+(``make square-check-ir-worst``). Two rows of cuts thus cost the drop that the second chip's top
+has budgeted, in the rows and over the macros alike, so release 1.3 keeps release 1.2's grid with
+seven rows of cuts.
+
+With that grid, T17 (T12's floorplan) still dropped 11.2 mV (1.60%) on VDD at the worst shift,
+at the clock and repair buffers in the rows between the two sequence files, which the files and
+the east bank close on three sides. T20 kept cells out of those rows with a placement blockage,
+but left slivers of row that no spare cluster reaches (33.3 um from the nearest, ``make
+square-check-spares``). T19 raised the files by 10 um, so that those rows open to the rows below,
+and dropped at most 7.67 mV (1.10%) at every shift checked. T19 is built as release 1.3.
+
+What is open
+------------
+
+Release 1.3 is routed with 63 tracks of overflow at global route: 1 around the holdback channel,
+35 at the sequence files and 26 in the encap lane, nearly all single tracks next to the M5 straps
+of the grid, where the stacks from M5 to M8 take the M6 tracks. Three and more arrangements
+founded on the reports above missed the plan's criterion of no overflow in those areas with a
+grid that keeps the drop within the block's share. The best overflow found (T12, 4 tracks) needs
+stacks of two rows of cuts, which cost about 0.5% of drop. The detailed router left no marker on
+T19.

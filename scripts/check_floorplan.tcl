@@ -124,7 +124,8 @@ result pin_sides [expr {$misplaced == 0}] "$misplaced pins off their side or ban
 # MACRO ORIENTATION
 # Pin edges face the logic that reads them: templates and sequence files east,
 # holdback columns the channel between them, decap contexts west.
-# In the square, T1 faces T0 across their channel, and the decap contexts face east.
+# In the square, T1 faces T0 across their channel, the two banks of each holdback half
+# face each other, the sequence files face east, and the decap contexts face east.
 set expected {
     u_sa_store.u_tmpl_ram*          MY
     u_encap.u_seq_pipe.u_seq_ram*   MY
@@ -137,8 +138,8 @@ if {$square} {
         u_sa_store.u_tmpl_ram1.*        R0
         u_sa_store.u_tmpl_ram*          MY
         u_encap.u_seq_pipe.u_seq_ram*   MY
-        u_decap.u_holdback.*u_bank*_lo.* MY
-        u_decap.u_holdback.*u_bank*_hi.* R0
+        u_decap.u_holdback.*u_bank0_*.* MY
+        u_decap.u_holdback.*u_bank1_*.* R0
         u_sa_store.u_ctx_ram.*          MY
     }
 }

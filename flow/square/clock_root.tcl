@@ -3,19 +3,19 @@ set db [ord::get_db]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # CLOCK ROOT
-# The die centre lies on the holdback's low column, so the root sits 8 um above the
+# The die centre lies on the holdback's west column, so the root sits 8 um above the
 # holdback channel instead. The raw clocks come up under the channel from the south pins
 # below it, and the root stays within about 25 um of the centre.
 foreach inst [$block getInsts] {
     if {[string match *u_bank0_lo.u_macro [$inst getName]]} {
-        set low_box [$inst getBBox]
+        set west_box [$inst getBBox]
     }
-    if {[string match *u_bank0_hi.u_macro [$inst getName]]} {
-        set high_box [$inst getBBox]
+    if {[string match *u_bank1_lo.u_macro [$inst getName]]} {
+        set east_box [$inst getBBox]
     }
 }
-set root_x [expr {([$low_box xMax] + [$high_box xMin]) / 2}]
-set root_y [expr {[$high_box yMax] + [ord::microns_to_dbu 8]}]
+set root_x [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
+set root_y [expr {[$east_box yMax] + [ord::microns_to_dbu 8]}]
 
 # CLOCK ROOT CELLS
 # The mux flops, their gates and both root gates go to the root, with every other load

@@ -87,39 +87,42 @@ set t2 [place_macro u_sa_store.u_tmpl_ram2.u_macro [expr {[[$t1 getBBox] xMax] +
 set t2_box [$t2 getBBox]
 
 # HOLDBACK AND DECAP CONTEXTS
-# One row in the south-east of the decap lane, east of the templates: the 2 x 2 holdback
-# with its columns' pins facing a central channel, and the decap contexts back to back
-# with the high column, facing east to the outer parser and the cry_in registers. The
-# channel is left open: the read multiplexers and write registers belong next to the
-# pins, and with the channel blocked they moved west of the cluster, so that both banks'
-# read data crossed the low column on M6. The row stands 22 um off the south edge, and
-# the decap data leave the channel under it in rows.
+# One 2 x 2 block in the south-east of the decap lane, east of the templates. Each row
+# holds the two banks of one half of the segment, facing each other across the channel:
+# they share their write data and the read multiplexer picks one of them, so both run
+# straight across the channel. With the halves in columns instead, every write data bit
+# ran 47 um along a pin column in which each M4 track is a pin, and that is where the
+# global route overflowed. The decap contexts stand back to back with the east column,
+# facing east to the outer parser and the cry_in registers. The channel is left open,
+# and the block stands 22 um off the south edge, so that the decap data leave the
+# channel in rows under it. The block keeps 15 um from T2, whose pins face east: with
+# only the two halos between them, T2's read data had no rows in front of its pins.
 lassign [macro_size u_decap.u_holdback.*u_bank0_lo.u_macro] bank_w bank_h
-set west_x [expr {[$t2_box xMax] + [um 5]}]
+set west_x [expr {[$t2_box xMax] + [um 15]}]
 set east_x [expr {$west_x + $bank_w + $channel}]
 set low_y [expr {$core_y0 + [um 22]}]
-# A micron between the banks keeps bank 0's lowest pin clear of bank 1's blockage.
+# A micron between the rows keeps the upper bank's lowest pin clear of the lower's blockage.
 set top_y [expr {$low_y + $bank_h + [um 1]}]
 place_macro u_decap.u_holdback.*u_bank0_lo.u_macro $west_x $top_y MY
-place_macro u_decap.u_holdback.*u_bank1_lo.u_macro $west_x $low_y MY
-place_macro u_decap.u_holdback.*u_bank0_hi.u_macro $east_x $top_y R0
+place_macro u_decap.u_holdback.*u_bank1_lo.u_macro $east_x $top_y R0
+place_macro u_decap.u_holdback.*u_bank0_hi.u_macro $west_x $low_y MY
 set hi [place_macro u_decap.u_holdback.*u_bank1_hi.u_macro $east_x $low_y R0]
 
 set ctx_top [expr {$top_y + $bank_h}]
 place_macro u_sa_store.u_ctx_ram.u_macro [expr {[[$hi getBBox] xMax] + [um 1]}] [expr {$ctx_top - $tmpl_h}] MY
 
 # SEQUENCE FILES
-# Side by side on the low column, pins east to the sequence pipeline and the header
-# builder. Stacked at the north edge they cut the encap lane, whose data then crossed
-# them on M6 alone. Here they reach 5 um into the lane, and the channel of the first
-# ends west of the clock root.
-lassign [macro_size u_encap.u_seq_pipe.u_seq_ram0.u_macro] seq_w seq_h
-set x $west_x
-set y [expr {$ctx_top + [um 5]}]
-foreach name {u_encap.u_seq_pipe.u_seq_ram0.u_macro u_encap.u_seq_pipe.u_seq_ram1.u_macro} {
-    set inst [place_macro $name $x $y MY]
-    set x [expr {[[$inst getBBox] xMax] + $channel}]
-}
+# On the holdback's east column, east of the clock root, side by side with a 20 um
+# channel and both facing east, towards the AHB registers and the sequence pipeline.
+# On the west column they stood in front of T2's pins. Check the router's markers at
+# their pins after any move: the file's supply rails start 24 nm from its signal pins
+# on the same M4 tracks, and a file facing west, or facing east at x 135 or 178 um,
+# left 320 to 490 markers there. They stand 15 um above the east column, so that the
+# rows between them open to the rows below: closed on three sides by macros, those rows
+# dropped 1.6% at the worst bump shift.
+set y [expr {$ctx_top + [um 15]}]
+set seq0 [place_macro u_encap.u_seq_pipe.u_seq_ram0.u_macro $east_x $y MY]
+place_macro u_encap.u_seq_pipe.u_seq_ram1.u_macro [expr {[[$seq0 getBBox] xMax] + $channel}] $y MY
 
 # Every macro must be placed by now.
 foreach inst [$block getInsts] {

@@ -34,7 +34,7 @@ set spare_flop_width [strip_width $spare_flop_strip]
 
 # FREE ROW SPACE
 # Rows under macros and halos are already cut. Taps are the only fixed cells this early,
-# and every spare placed joins them.
+# and every spare placed joins them, as do placement blockages.
 set spare_site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set spare_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spare_rows {}
@@ -51,6 +51,17 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend spare_occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    foreach row $spare_rows {
+        set y [lindex $row 2]
+        if {$y + $spare_row_height > [$box yMin] && $y < [$box yMax]} {
+            dict lappend spare_occupied $y [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+
 proc snap {x x0 step} {
     return [expr {$x0 + int(ceil(double($x - $x0) / $step)) * $step}]
 }
