@@ -190,7 +190,7 @@ needs = ["build/release-1.2/pins.tcl", "build/release-1.2/src/build/flow/orfs/re
 [[fault]]
 name = "removed_spare_cluster"
 build = "sh tests/cases/faults/spare_cluster.sh build/flow/orfs/results/asap7/saki_efe/square/6_final.def build/faults/spares/6_final.def 2.2,3.3"
-command = "make square-check-spares CHECK_DEF=build/faults/spares/6_final.def"
+command = "make square-check-spares $(test -f build/faults/spares/6_final.def && echo CHECK_DEF=build/faults/spares/6_final.def)"
 says = "OVER 20 um"
 needs = ["build/flow/orfs/results/asap7/saki_efe/square/6_final.def"]
 
@@ -198,7 +198,7 @@ needs = ["build/flow/orfs/results/asap7/saki_efe/square/6_final.def"]
 [[fault]]
 name = "placed_spare"
 build = "sh tests/cases/faults/placed_spare.sh"
-command = "make square-check-spares CHECK_DEF=build/faults/spares/placed.def"
+command = "make square-check-spares $(test -f build/faults/spares/placed.def && echo CHECK_DEF=build/faults/spares/placed.def)"
 says = "is PLACED, not FIXED"
 needs = ["build/flow/orfs/results/asap7/saki_efe/square/6_final.def"]
 

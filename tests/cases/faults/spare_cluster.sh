@@ -6,6 +6,7 @@
 set -eu
 
 [ $# -ge 2 ] || { echo "usage: spare_cluster.sh IN.def OUT.def [CLUSTER | X,Y]" >&2; exit 1; }
+mkdir -p "$(dirname "$2")"
 
 python3 - "$@" <<'EOF'
 import re
