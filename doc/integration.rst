@@ -422,3 +422,64 @@ keep their count and ports, and their lengths follow the square's placement
 (``build/flow/square/scan_chains.tsv``). ``make views RELEASE=1.2`` writes the views of the
 square layout into ``build/flow/views-1.2/``, the same files as under Views, and reads them back;
 in the build folder of the release run of 7eb6894, all twelve read-backs passed.
+
+Release 1.3: the square derivative with spare cells
+---------------------------------------------------
+
+Release 1.3 replaces release 1.2 for the second chip, with the same abstract: the die, the core,
+every pin's shape, layer and position and the pin order are those of release 1.2, and the
+function, registers, ``ID`` 0x5AEF0110, modes, clocks and port budgets are release 1.1's. The
+top keeps its placement of the block and its routing to it, and must read the 1.3 timing views,
+which replace 1.2's. What changed inside the block:
+
+- Spare cells for metal-only fixes, 133 clusters of 14 cells (below).
+- A new arrangement of the macros. The holdback block stands 10 um further east, the sequence
+  files stand on the holdback's east column, and the clock root moved with the holdback channel
+  to about (141.5, 127.8) um.
+- The global route's overflow and the clock tree changed with them (``runs/floorplan_square.rst``
+  and ``runs/signoff_square13.rst``).
+
+The pins were checked against release 1.2 three ways: ``flow/square/released_pins.tcl`` equals the
+pins of release 1.2's final layout, rebuilt from 7eb6894 to the released DEF; ``make signoff``
+rebuilds 1.2's pin stage and requires the same file; and the sign-off's frozen check compares the
+1.3 layout's ports, pins, pin order and outline with that stage.
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster holds two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one
+``OAI22x1``, one ``XOR2x1``, one ``BUFx2`` and two ``SDFHx1``, all ``_ASAP7_75t_R``, with one
+``TIELOx1`` and one ``TIEHIx1``. Every standard cell lies within 18.7 um (along x plus y) of a
+spare of each type. The inventory, one line a spare with its name, cluster, type, master, origin
+and orientation, is ``doc/spare_inventory_1.3.tsv``, written by ``make square-check-spares`` on
+the release layout. Instances are named ``spare_NNN_KIND_I``.
+
+In the unused state the gates' and flops' inputs sit on their cluster's tie nets
+(``spare_NNN_tielo``, ``spare_NNN_tiehi``), outputs are open, and the flops' clocks are on the gated
+clock of their direction (``u_enc_cg.u_icg`` north of the middle of the die, ``u_dec_cg.u_icg``
+south of it). A metal-only fix uses them as follows:
+
+- Pick spares near the logic to change from the inventory. The base layers stay as they are, so
+  no cell may be added, moved or resized.
+- Disconnect the used inputs from the tie nets and connect them, and the outputs, to the fix's
+  nets, then route those nets again on M1 and above. The flow's incremental global route and
+  detailed route on the final database do this.
+- A spare flop keeps its clock pin on its lane's gated leaf, or is moved to the nearest leaf net
+  of its domain. It is renamed so that it leaves the ``spare_*`` scan exclusion, and is either
+  stitched into a chain (its scan input and enable are only tied) or its test is stated.
+- Sign the fix off with a ``[frozen]`` table that keeps the base layers (``base_layers``) against
+  the 1.3 layout, and change ``ID`` with spare gates in its read logic if software must tell the
+  parts apart.
+
+Figures
+~~~~~~~
+
+The figures come from the sign-off run with ``--record`` and the own checks of the 1.3 layout
+(``runs/signoff_square13.rst``). The clock path from the pins to the latest flop at SS is 304.9 ps
+(high) and 320.4 ps (low), with 50.7 and 50.5 ps of skew (1.2: 301.5 and 318.9 ps). The worst
+drop at the bump shifts checked is 6.99 mV (1.00%) on VDD and 7.67 mV (1.10%) on VSS, so the
+block keeps its 1.5% a rail and leaves 0.90% on this layout within the 0.5% that the top budgets.
+The idle ratio is 6.01% and the SLVT share of the design's cells 8.22%. The scan chains keep their
+count, ports and order rules, and the spare flops are on none of them. ``make views RELEASE=1.3``
+writes the 1.3 views into ``build/flow/views-1.3/``; they have not been written and read back for
+this record, and will be with the release run.

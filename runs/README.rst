@@ -208,6 +208,26 @@ was not reached or the figure was not taken.
      - 0 router
      - same DEFs as release-ab8eaf3 and square-f2ce6a3
 
+   * - square13-trials
+     - 1.1 synthesis, square variant with spares and released pins, T1 to T20
+     - global route, and detailed route from T5 on (``floorplan_square.rst``)
+     - -34.5 to +23.3 at global route (``fab`` inputs)
+     - \-
+     - \-
+     - 4 to 193 tracks
+     - 0 router, or 320 to 490 at a sequence file's pins (T5, T10, T11)
+     - wire length 970,321 to 1,046,406 um
+   * - square13-9fc781c
+     - 1.1 synthesis, square variant of 9fc781c (release 1.3 layout)
+     - routed, ECO, filled GDS; sign-off with ``--record`` and own checks
+       (``signoff_square13.rst``)
+     - +19.3 (flow's report), met at sign-off
+     - 0
+     - +9.2 FF
+     - 63 tracks (58 edges)
+     - 0 router; sign-off drc passed
+     - 54.65% final, 1,862 spare cells
+
 Records
 -------
 
@@ -243,3 +263,8 @@ Records
 - ``signoff_7eb6894.rst``: the release run of 1.2, the three sign-off configurations in one
   ``make signoff`` and the own checks on the three layouts, with the 1.2 hand-off views and the
   lock compared in runs of its own.
+- ``floorplan_square.rst`` (Release 1.3): the twenty trials with spare cells and the released
+  pins, with pictures of T1 (``floorplan_square13_t1.png``) and T12 (``floorplan_square13_t12.png``).
+- ``signoff_square13.rst``: the release 1.3 layout's sign-off run with ``--record``, its own
+  checks, the released pins checks and the table of its figures beside release 1.2;
+  ``units_square13.png`` is its picture.
