@@ -158,7 +158,10 @@ later is served, and one sampled at ``e0`` or ``e1`` is not accepted.
    * - Power-on, both pins low together
      - Asserted at once, with or without a running clock. Stream ``tvalid`` and ``tready`` are low,
        and the AHB slave answers as in a fab reset. The clock mux comes up on ``pll_b``, so
-       ``fab_clk`` and ``cry_clk`` run at 1.6 ns.
+       ``fab_clk`` and ``cry_clk`` run at 1.6 ns. In high mode a power-on moves ``clk_core``,
+       ``fab_clk`` and ``cry_clk`` to ``pll_b`` at once, and the phase running then can be cut to
+       any length. The top holds the neighbours' port registers in reset across a power-on, and
+       lets the two reset pins overlap only when it means a power-on.
      - AHB address phase at ``e2`` of ``clk_fab``. Ingress ``tready`` rises within 8
        ``clk_core`` cycles after ``e0``.
    * - Core reset alone
@@ -170,9 +173,11 @@ later is served, and one sampled at ``e0`` or ``e1`` is not accepted.
        segments until the next ``tsop``, and an output that was inside a packet sends one closing
        segment with ``ABORTED`` before any new packet.
    * - Fab reset alone
-     - The AHB slave answers every transfer with ``ahb_hreadyout`` 1, OKAY and ``ahb_hrdata`` 0,
-       and writes nothing. ``ahb_irq`` is 0. Streams, ``clk_core`` and a running mode switch go
-       on.
+     - An AHB transfer whose address phase is sampled at the first ``clk_fab`` edge that samples
+       the pin low (``f0``) or earlier is served, an ``SA_CMD`` write among them starting its
+       load. From ``f1`` on the slave answers every transfer with ``ahb_hreadyout`` 1, OKAY and
+       ``ahb_hrdata`` 0, and writes nothing, and ``ahb_irq`` is 0. Streams, ``clk_core`` and a
+       running mode switch go on.
      - AHB address phase at ``e2`` of ``clk_fab``. ``CTRL`` returns to 0x3, so a direction that
        software had closed opens again.
 
@@ -195,8 +200,8 @@ The block comes out of power-on in low mode on ``pll_b``. Software switches mode
 
 Both ingress ports close at their next packet boundary, and the packets already taken are sent
 out on the old clock. This drain has no time limit and waits for the neighbours to take the
-outputs. Once both paths hold no packet and 8 core cycles have passed with the ingress closed,
-the mux changes its select. If the new clock's enable does not come back within 64 ``clk_fab``
+outputs. Once both paths hold no packet and 8 core cycles have passed since the ingress closed
+(a long packet's dropped tail may still be taken in them), the mux changes its select. If the new clock's enable does not come back within 64 ``clk_fab``
 cycles (160 ns), the select returns to the old clock and ``FAILED`` is set. This is what a 200G
 part, whose ``pll_a`` is off, does when software asks for high mode.
 

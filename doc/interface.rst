@@ -282,6 +282,7 @@ Segments
 Outputs
 -------
 
+- Each direction sends its packets in the order in which their first segments were taken.
 - ``tsa`` and ``tlen`` hold their values over all segments of a packet.
 - ``texc`` is 0 on all segments but the last, which carries the packet's code.
 - Bytes of ``tdata`` beyond ``tkeep`` are driven as 0.
@@ -303,8 +304,9 @@ Inputs
 Rates and latency
 -----------------
 
-Latencies are counted in ``clk_core`` edges between two transfers, with the output port's
-``tready`` held high. The wake cycles of a direction that was idle count inside them.
+Latencies are counted in ``clk_core`` edges from the first cycle in which the input segment is
+offered (``tvalid`` high) to the output transfer, with the output port's ``tready`` held high.
+The wake cycles of a direction that was idle count inside them.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +321,8 @@ Latencies are counted in ``clk_core`` edges between two transfers, with the outp
    * - Encap, back-to-back 1,500-byte inner packets
      - 25 ``cry_out`` cycles a packet
    * - Full segment rate on the bottleneck side (``cry_out`` for encap, ``cry_in`` for decap)
-     - packets of 512 bytes and over at any ``CONTEXTS`` from 4 to 16, 256 bytes and over at
-       ``CONTEXTS`` = 8
+     - packets of 512 bytes and over (``fab_in_tlen`` on encap, ``cry_in_tlen`` on decap) at any
+       ``CONTEXTS`` from 4 to 16, 256 bytes and over at ``CONTEXTS`` = 8
 
 ``CONTEXTS`` is the number of packet contexts per direction (plan, Packet contexts).
 
@@ -384,7 +386,8 @@ An inner packet of ``Lin = fab_in_tlen`` bytes leaves on ``cry_out`` as follows,
 - ``P = (4 - ((Lin + 2) mod 4)) mod 4``, so 0 to 3.
 - ``Lout = H + Lin + P + 18``. ``cry_out_tlen = Lout`` and ``cry_out_tsa = fab_in_tsa``.
 - The next header is 4 when the inner packet's first nibble (byte 0, bits 7:4) is 4, and 41 when
-  it is 6. Any other nibble gives 59 and the code ``INNER_VERSION``.
+  it is 6. Any other nibble gives 59 and the code ``INNER_VERSION``. An inner packet of length 0
+  gets 59.
 
 Template entry
 --------------
@@ -547,7 +550,8 @@ Each SA has a 16-byte decap context.
    * - 0 to 3
      - inbound SPI, big-endian
    * - 4
-     - ``FLAGS``. Bit 0 ``VALID``, bit 1 ``IPV6`` (outer is IPv6), bit 2 ``NATT``.
+     - ``FLAGS``. Bit 0 ``VALID``, bit 1 ``IPV6`` (outer is IPv6), bit 2 ``NATT``, other bits
+       ignored.
    * - 5 to 15
      - reserved, stored and not used
 
@@ -574,10 +578,11 @@ sizes of the outer format found, and ``H' = Hip + Hudp + 16``.
 
 A code from these steps, or ``LENGTH`` for ``Lesp = 0``, is an early exception. The first that
 holds wins, in this order: ``LENGTH``, ``OUTER_HEADER``, ``SA_INVALID``, ``BAD_SPI``,
-``INNER_LENGTH``. The packet then produces one ``fab_out`` segment with ``tsop = tlast = 1``,
+``INNER_LENGTH``. A short packet (section 5) whose zero fill fails a parse step gets that step's
+early code. The packet then produces one ``fab_out`` segment with ``tsop = tlast = 1``,
 ``tkeep = 0``, ``tdata = 0``, ``tlen = 0``, ``tsa = cry_in_tsa`` and ``texc`` = the code. The
-rest of its input segments are taken and discarded (they are not counted as dropped), and its
-context is freed.
+rest of its declared segments are taken and discarded and not counted as dropped, and its context
+is freed. Segments past the declared length are dropped and counted as in section 5.
 
 Output
 ------
@@ -836,7 +841,9 @@ Software writes ``SA_INDEX`` and the staged words of the parts it wants, then wr
 with a bit set for each part to load. A write to ``SA_CMD`` with bits 2:0 all 0 does nothing.
 
 - ``SA_STATUS.BUSY`` reads 1 from the transfer after the ``SA_CMD`` write until the load has been
-  committed and acknowledged. ``LOAD_DONE`` is set when ``BUSY`` falls.
+  committed and acknowledged. ``LOAD_DONE`` is set when ``BUSY`` falls. While ``clk_core`` runs
+  and the core domain is out of reset, ``BUSY`` of an SA load or a snapshot falls within 1 us of
+  the write.
 - While ``BUSY`` is 1, writes to ``SA_INDEX``, ``SA_TMPL*``, ``SA_CTX*``, ``SA_SEQ*`` and
   ``SA_CMD`` are ignored, so the staged record stays whole. Whether a write is ignored is decided
   in its data phase.
@@ -859,6 +866,9 @@ They are read through a snapshot.
   until the copy is visible. A ``STAT_CTRL`` write while ``BUSY`` is 1 is ignored.
 - A packet counts when its last segment is transferred. An early decap exception counts as one
   packet, and so does a closing segment after a core reset (code ``ABORTED``).
+- Each counter counts an event at most 4 ``clk_core`` cycles after its transfer, so a snapshot
+  may leave out the events of the last 4 ``clk_core`` cycles before its ``STAT_CTRL`` write
+  ends, each counter on its own.
 - ``ENC_PACKETS`` counts each encap packet sent, with ``SEQ_EXHAUSTED`` or any other code.
 - ``EXC_COUNT[c]`` counts packets of both directions sent with code ``c``, for ``c`` = 1 to 10
   only. No counter counts ``SEQ_EXHAUSTED``. Offset 0x16C, where a counter of code 11 would sit,
@@ -873,6 +883,8 @@ Interrupts
   ``DROPPED`` for each dropped segment. These causes are held in the core domain as levels until
   the fab side has taken them, so a one-cycle event is not lost.
 - ``SWITCH_DONE`` and ``SWITCH_FAILED`` are set when a switch ends (section 9).
+- A cause sets its ``IRQ_STATUS`` bit within 10 ``clk_fab`` cycles and 4 ``clk_core`` cycles of
+  its event.
 - When an event sets a bit in the same cycle as a write of 1 clears it, the bit stays set.
 
 
@@ -891,10 +903,19 @@ samples the pin high. The domain leaves reset at ``e2``, two edges later. A stre
 AHB address phase sampled at ``e2`` or after is served normally, and one sampled at ``e0`` or
 ``e1`` is not accepted.
 
-Outside power-on, assertion of the core reset is synchronized the same way. Let ``f0`` be the
-first ``clk_core`` edge that samples ``rst_core_n`` low. Stream transfers at ``f0`` and ``f1`` are
-still taken, the ports are in reset from ``f2`` on, and the reset then drops any packet still in
-flight. At power-on the reset is asserted at once, without waiting for a clock edge.
+Outside power-on, assertion of each domain reset is synchronized the same way. Let ``f0`` be the
+first edge of the domain's clock that samples its pin low. Stream transfers at ``f0`` and ``f1``
+are still taken, and the stream ports are in reset from ``f2`` on. An AHB transfer whose address
+phase is sampled at ``f0`` or earlier is served, one sampled at ``f1`` or later is answered as in
+a fab reset, and ``ahb_irq`` is 0 from ``f1`` on. A core reset then drops any packet still in
+flight. A reset pin that does not overlap the other stays low for at least three edges of its
+domain's clock.
+
+At power-on the resets are asserted at once, without waiting for a clock edge. Power-on also
+clears the clock mux enables at once, so in high mode a power-on moves ``clk_core``, ``fab_clk``
+and ``cry_clk`` to ``pll_b`` at once, and the phase running then can be cut to any length. The
+top holds the neighbours' port registers in reset across a power-on, and lets the two reset pins
+overlap only when it means a power-on.
 
 With ``CTRL`` enabling a direction and no mode switch running, its ingress raises ``tready``
 within 8 ``clk_core`` cycles after ``e0``.
@@ -947,6 +968,9 @@ What each reset does
      - one
      - none
 
+An ``EXCEPTION`` or ``DROPPED`` event of a transfer at ``f0`` or ``f1`` of a core reset may be
+lost.
+
 Core reset alone
 ----------------
 
@@ -954,7 +978,7 @@ Core reset alone
   Both directions' clocks run, so ``fab_clk`` and ``cry_clk`` keep running and idle gating is off.
 - After release each ingress drops segments until the next ``tsop``, counting them as dropped.
 - An output port that had transferred the first segment of a packet but not its last sends one
-  closing segment before any new packet: ``tsop = 0``, ``tlast = 1``, ``tkeep = 0``,
+  closing segment, offered from ``e2``, before any new packet: ``tsop = 0``, ``tlast = 1``, ``tkeep = 0``,
   ``tdata = 0``, ``texc = ABORTED``, ``tsa = 0`` and ``tlen = 0``.
 - A sequence number that has appeared on ``cry_out`` is not used again by a packet with code 0.
   Every packet of an exhausted SA repeats 2^64 - 1 with a code other than 0, and the crypto
@@ -964,8 +988,9 @@ Core reset alone
 Fab reset alone
 ---------------
 
-- During the reset the AHB slave answers each transfer with ``ahb_hreadyout`` = 1, OKAY and
-  ``ahb_hrdata`` = 0, and nothing is written. ``ahb_irq`` is 0.
+- From ``f1`` until the domain leaves reset, the AHB slave answers each transfer with
+  ``ahb_hreadyout`` = 1, OKAY and ``ahb_hrdata`` = 0, and nothing is written. ``ahb_irq`` is 0
+  from ``f1`` on. A transfer whose address phase is sampled at ``f0`` or earlier is served.
 - ``clk_core``, the mode and traffic keep running, and a mode switch already started completes.
 - ``CTRL`` returns to 0x3, so a direction that software had closed opens again at release.
 
@@ -982,7 +1007,8 @@ Switch sequence
 
 1. Software writes ``MODE.HIGH``. ``SWITCHING`` reads 1 from the next transfer.
 2. Both ingress ports close at their next packet boundary (``tready`` low), and the packets
-   already taken are sent out on the old clock. The drain has no time limit and waits for the
+   already taken are sent out on the old clock. A long packet's tail (section 5) is still taken
+   and dropped up to its ``tlast``. The drain has no time limit and waits for the
    neighbours to take the outputs. During a core reset it waits until the reset ends.
 3. With both directions empty, the clock mux changes its select. ``clk_core`` stops low for a
    while and then runs from the new source. No high or low phase at the mux output is shorter
@@ -993,6 +1019,10 @@ Switch sequence
 6. Otherwise the select returns to the old clock, ``MODE.HIGH`` is set back to ``CURRENT``,
    ``FAILED`` and ``SWITCH_FAILED`` are set, ``SWITCHING`` falls, and the ports reopen on the old
    clock. This is the outcome of a switch to high mode on a part with ``pll_a`` off.
+
+``CURRENT`` (or ``FAILED``) changes and the ports reopen up to 8 ``clk_fab`` cycles before
+``SWITCHING`` falls and ``SWITCH_DONE`` (or ``SWITCH_FAILED``) is set. A switch ends within 3 us
+after both directions have drained.
 
 No packet is lost or corrupted by a switch.
 
@@ -1012,7 +1042,8 @@ Idle
 ----
 
 A direction whose ingress has no ``tvalid``, whose output has no ``tvalid`` and which holds no
-packet for 32 cycles stops its clock. Its ingress ``tready`` is then low. Input ``tvalid``, a
+packet for 32 cycles stops its clock, and its ingress ``tready`` is low from the 35th such cycle
+at the latest. Input ``tvalid``, a
 pending SA load or a core reset starts the clock again, and the wake cycles count inside the
 latency bounds of section 2. The forwarded clocks are not gated.
 
@@ -1073,10 +1104,9 @@ been acknowledged.
 Fab reset during an SA load
 ---------------------------
 
-The load is applied whole or not at all. An ``SA_CMD`` write whose data phase ended before the
-reset started the load, and the load then commits whole with the staged record, which the reset
-does not touch. An ``SA_CMD`` write in the reset, or whose data phase the reset cut, starts
-nothing. Whether ``LOAD_DONE`` is set for a load whose ``BUSY`` falls during the reset or in the
+The load is applied whole or not at all. An ``SA_CMD`` write whose address phase is sampled at
+``f0`` or earlier (section 8) starts the load, and the load then commits whole with the staged
+record, which the reset does not touch. One sampled at ``f1`` or later starts nothing. Whether ``LOAD_DONE`` is set for a load whose ``BUSY`` falls during the reset or in the
 two cycles after it is free. ``SA_STATUS.BUSY`` is exact.
 
 A core-domain interrupt cause that is pending at a fab reset sets its bit after release. One that

@@ -289,9 +289,11 @@ taken after the scan mux and before the root gates, so idle gating does not stop
 neighbours clock their port registers from them, and the port budgets count from them.
 
 The core mux is built from two enable flops, each on the falling edge of its own clock behind a
-two-flop synchronizer, and one AND-OR cell. Each enable waits for the other to drop, so no phase
-shorter than the sources' own half periods reaches the output, and the switch needs no running
-clock on the side being left. The mux select comes from ``mode_ctrl`` on ``clk_fab``, which never
+two-flop synchronizer, and one AND-OR cell. Each enable waits for the other to drop, so outside
+power-on no phase shorter than the sources' own half periods reaches the output, and the switch
+needs no running clock on the side being left. Power-on clears both enables at once, so in high
+mode it moves ``clk_core``, ``fab_clk`` and ``cry_clk`` to ``pll_b`` at once and can cut the
+phase running then to any length. The mux select comes from ``mode_ctrl`` on ``clk_fab``, which never
 stops, and the enables are reported back through synchronizers to ``clk_fab``. The scan mux works
 the same way, and in addition overrides a functional clock that has stopped after 8 ``clk_scan``
 cycles, so ``scan_mode`` always reaches ``clk_scan``.
