@@ -178,9 +178,9 @@ set_output_delay {*}$outside -max 1250 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # RESETS
-# Both resets are asserted asynchronously and released through synchronizers. They
-# arrive with the south edge budget, and the bound to the first stages adds one core
-# period to it, with no hold check.
+# Power-on (both pins low together) asserts the resets asynchronously. Each pin alone is
+# synchronized on assertion as on release. Both pins arrive with the south edge budget,
+# and the bound to the first stages adds one core period to it, with no hold check.
 if {$mode in {shift capture}} {
     set core_reset_clock clk_scan
     set fab_reset_clock clk_scan
@@ -200,8 +200,9 @@ set_false_path -hold -from [get_ports rst_fab_n]
 # CROSSINGS
 # pll_a, pll_b, clk_fab and clk_scan are asynchronous to each other, and clk_core runs
 # on one PLL. Every crossing lands on a two-flop synchronizer or on data that a
-# synchronized handshake qualifies, so each pair gets a bound of one capture period
-# (one pll_a period into either PLL) and no hold check.
+# synchronized handshake qualifies, so each pair gets a bound of at most one capture
+# period and no hold check. Paths into clk_core, and from clk_fab or clk_scan into
+# pll_b, are held to one pll_a period.
 
 # Cross-coupled enables of the core clock mux, each into the other PLL's synchronizer
 set_max_delay -ignore_clock_latency 1600 -from [get_clocks pll_a] -to [get_clocks pll_b]

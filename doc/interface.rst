@@ -10,9 +10,9 @@ on ``cry_in``, checks and strips the outer header and the trailer, and returns t
 the fabric on ``fab_out``. The block serves 256 SAs. Software reaches its registers and SA memories
 over an AHB-Lite slave on ``clk_fab``.
 
-This document states what is seen at the ports and registers of release 1.1 and of releases 1.2
-and 1.3, which have 1.1's function in a square outline. Section 11 lists the rules in which
-release 1.0 differs. The internal structure, clocking and floorplan are in the plan
+This document states what is seen at the ports and registers of release 1.1 with the fixes ECO,
+and of release 1.3, which has that function in a square outline. Section 11 lists the rules in
+which releases 1.0, 1.1 and 1.2 differ. The internal structure, clocking and floorplan are in the plan
 (``doc/plan.rst``).
 
 
@@ -384,7 +384,10 @@ An inner packet of ``Lin = fab_in_tlen`` bytes leaves on ``cry_out`` as follows,
      - zero
 
 - ``P = (4 - ((Lin + 2) mod 4)) mod 4``, so 0 to 3.
-- ``Lout = H + Lin + P + 18``. ``cry_out_tlen = Lout`` and ``cry_out_tsa = fab_in_tsa``.
+- ``Lout = H + Lin + P + 18``. ``cry_out_tlen = Lout`` and ``cry_out_tsa = fab_in_tsa``. When
+  ``H + Lin + P + 18`` would exceed 65,535, the packet is handled as one declared with
+  ``Lin = 65,514 - H`` (section 5 then applies to it), so ``Lout`` = 65,532 and ``P`` = 0, and it
+  carries ``LENGTH``.
 - The next header is 4 when the inner packet's first nibble (byte 0, bits 7:4) is 4, and 41 when
   it is 6. Any other nibble gives 59 and the code ``INNER_VERSION``. An inner packet of length 0
   gets 59.
@@ -457,7 +460,7 @@ Exceptions on encap
 An encap packet is always built and sent whole. Its last segment carries one code, the first that
 holds in this order:
 
-1. ``LENGTH``, from the declared length rule (section 5).
+1. ``LENGTH``, from the declared length rule (section 5) or for an outer length over 65,535.
 2. ``SA_INVALID``, when ``FLAGS.VALID`` is 0. The packet is built from the entry as it stands.
 3. ``SEQ_EXHAUSTED``, when the packet's SA is exhausted (below).
 4. ``INNER_VERSION``, when the inner version nibble is neither 4 nor 6.
@@ -1148,13 +1151,15 @@ decap the context), so their order is free.
 
 Release 1.1 adds sequence number exhaustion and a new ``ID`` value, and changes nothing else at
 the ports and registers. Release 1.2 is the layout of release 1.1's RTL in the square outline of a
-second chip, so each rule below that holds for 1.1 holds for 1.2, ``ID`` included. Release 1.3
-has release 1.1's function and release 1.2's abstract: the same pins, outline and timing budgets,
-with spare cells inside the block and a new floorplan of its macros. Each rule that holds for 1.1
-holds for 1.3, ``ID`` included. The register
-offsets and fields are the same in all four releases. The 1.0
-RTL missed one rule of this specification that 1.1 keeps: during a power-on with ``clk_fab``
-stopped, its ``ahb_irq`` showed the power-up state of the interrupt registers instead of 0.
+second chip, so each rule below that holds for 1.1 holds for 1.2, ``ID`` included. The fixes
+ECO is a functional change of the first chip's release 1.1 layout that keeps three rules of this
+specification that releases 1.0 to 1.2 miss (second table). Release 1.3 has the fixes ECO's
+function and release 1.2's abstract: the same pins, outline and timing budgets, with spare cells
+inside the block and a new floorplan of its macros. Each rule that holds for 1.1 holds for the
+fixes ECO and for 1.3, ``ID`` included. The register offsets and fields are the same in all
+releases. The 1.0 RTL missed one rule of this specification that 1.1 keeps: during a power-on
+with ``clk_fab`` stopped, its ``ahb_irq`` showed the power-up state of the interrupt registers
+instead of 0.
 
 .. list-table::
    :header-rows: 1
@@ -1189,3 +1194,21 @@ stopped, its ``ahb_irq`` showed the power-up state of the interrupt registers in
    * - ``ahb_irq`` during a power-on with ``clk_fab`` stopped
      - the interrupt registers' power-up state (a fault of the 1.0 RTL)
      - 0 (sections 7 and 8)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Rule
+     - Releases 1.0, 1.1 and 1.2
+     - Fixes ECO and release 1.3
+   * - Decap packet whose end lies 64 or more segments past its last inner byte, or a short one
+       filled that far
+     - the decap direction hangs until a core reset
+     - forwarded with its trailer code or ``LENGTH`` (sections 4 and 5)
+   * - Encap packet with ``H + Lin + P + 18`` over 65,535
+     - sent with the length wrapped to 16 bits and code 0, then encap stops
+     - sent as declared with ``Lin = 65,514 - H``, with ``LENGTH`` (section 3)
+   * - One-segment decap packet taken as the decap clock stops
+     - checked against an undefined context, with a wrong early code
+     - checked against its context (sections 4 and 9)

@@ -932,6 +932,60 @@ scan shift checks run on the ECO's layout, because the new registers are clock s
 cells. ``make signoff`` builds the 1.0 layout, applies the ECO and signs off both.
 
 
+Fixes ECO of release 1.1
+========================
+
+Three rules of the specification fail in releases 1.0 to 1.2 (interface, section 11). The fixes
+ECO mends them on the first chip's release 1.1 layout, and release 1.3 is laid out from the same
+RTL. Function, registers and ``ID`` are otherwise release 1.1's.
+
+Holdback and long trailers
+--------------------------
+
+A decap packet may carry far more trailer than inner packet, since ESP allows padding for traffic
+flow confidentiality between the payload and the pad (*IP Encapsulating Security Payload (ESP)*,
+sections 2.4 and 2.7). The holdback therefore writes a packet's segments only up to the one that
+holds the last inner byte. That segment's index comes with the parser's descriptor, and the write
+of each later segment is decided from a register set in the cycle before it, so the write path
+gains one gate. The few trailer segments written before the descriptor arrives are dropped when
+the trailer check frees the packet. The check reads the segment stream itself and needs none of
+them. Because a packet no longer fills a known number of entries, the holdback keeps for each
+context the entry after its last written segment, where the next packet starts. A trailer of any
+length then passes, and the ingress's zero fill of a short packet does too.
+
+Outer length past 16 bits
+-------------------------
+
+The header builder forms each format's outer length in 15-bit words. A length past 65,535 is held
+at 65,532, the length of the packet cut to ``Lin = 65,514 - H`` with no pad, and the builder tells
+the ingress the cut: the bytes in the last inner segment, and one segment fewer where the cut
+length needs 1,023 segments and the declared one 1,024 (every format but IPv4 without NAT-T). The
+builder answers two cycles after the first segment, and such a packet has at least 1,023
+segments, so the ingress always cuts the packet that is still arriving. The declared length rule
+then drops and counts the segments past the cut, or fills a short packet up to it. The pacing
+count takes off the real difference between the output segments assumed at acceptance and those
+sent, up to two segments. It is formed for all four formats ahead of the format select, which
+comes late from the template memory.
+
+Idle edge
+---------
+
+The decap ingress counts its port register as inside a packet. A one-segment packet leaves the
+ingress state idle in the cycle after it is taken, while its context read, on the always-on clock,
+is still to be sampled, so without that term the idle control could stop the decap clock for
+that cycle. The encap ingress already counts its port register.
+
+How the change is made
+----------------------
+
+The ECO is made as release 1.1's was, on the routed release 1.1 database (``make eco-fixes``):
+``eco/fixes.patch`` is applied after ``eco/seq_exhausted.patch`` to a copy of the frozen sources,
+the patched RTL is synthesized, and the changed logic is copied into the layout with new cells
+named ``eco_fix_*``. Registers that the patched RTL no longer has, such as the holdback's and the
+parser's last-index fields, are taken out of their scan chains and removed with the logic that fed
+only them. The configuration ``signoff/saki_efe_fixes.toml`` has the same limits, a ``[frozen]``
+table whose start is the routed release 1.1 layout, and the ECO's own targets.
+
 Release 1.2: the square derivative
 ==================================
 
@@ -1102,9 +1156,9 @@ Release 1.3: the square derivative with spare cells
 Release 1.2 went to the second chip, whose top has placed its abstract. Before that chip's base
 layers are made, the derivative gets spare cells, so that a later functional fix can be made in
 the metal and via layers alone, and a cleaner global route. Release 1.3 is release 1.2 with these
-two changes inside the block and none at its boundary. The RTL, function, registers and ``ID``
-(release 1.1's), the netlist (the 1.1 synthesis), modes, clocks, port budgets, macros, targets
-and locked limits stay. The die, the core and every pin's shape, layer, position and order stay
+two changes inside the block and none at its boundary, and it carries the fixes of the fixes ECO
+(above). Its netlist is the synthesis of the fixes ECO's RTL. Registers, ``ID``, modes, clocks,
+port budgets, macros, targets and locked limits stay. The die, the core and every pin's shape, layer, position and order stay
 exactly those of release 1.2, so the second chip's top keeps its routing to the block.
 
 Released pins
