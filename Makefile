@@ -21,7 +21,7 @@ endif
 export FLOW_HOME
 
 .PHONY: eco-source eco-synth eco-seq-exhausted eco-timing eco-skew eco-loop eco-frozen picture-eco \
-        eco-bench-random eco-mutants
+        eco-bench-random eco-mutants fixes-source fixes-synth eco-fixes eco-fixes-frozen eco-fixes-skew picture-eco-fixes
 .PHONY: all synth synth-units floorplan place-gp place-dp place cts grt route final eco gds views clock-skew bump-sources \
         ci-flow check-flow check-floorplan picture picture-units equiv ci clean-flow ir-offset bench-random
 
@@ -36,8 +36,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 endef
 
-# The ECO script is left out, so that a change to it redoes the ECO alone.
-FLOW_INPUTS = $(SDC) $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl)) flow/config.mk tools/tools.mk
+# The ECO scripts are left out, so that a change to one redoes the ECOs alone.
+ECO_SCRIPTS = flow/eco.tcl flow/eco_seq_exhausted.tcl flow/eco_electrical.tcl
+FLOW_INPUTS = $(SDC) $(filter-out $(ECO_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk tools/tools.mk
 LAYOUT_INPUTS ?= $(FLOW_INPUTS)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
@@ -63,10 +64,11 @@ synth-units: $(SYNTH_NETLIST)
 	tclsh scripts/count_units.tcl $(SYNTH_DIR)/saki_efe_units.v | tee $(SYNTH_DIR)/units.rpt
 
 # The flow's make is told that its netlist is never newer than its stages, so a new
-# netlist or layout setting clears the stages here.
+# netlist or layout setting clears the stages here, the database read from the netlist
+# included.
 $(RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_BUILD)/layout_inputs.sha
 	mkdir -p $(RESULTS)
-	rm -rf $(RESULTS)/[2-6]_* $(FLOW_BUILD)/orfs/logs/asap7/saki_efe/$(LAYOUT_VARIANT) $(REPORTS)
+	rm -rf $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_* $(FLOW_BUILD)/orfs/logs/asap7/saki_efe/$(LAYOUT_VARIANT) $(REPORTS)
 	cp $(LAYOUT_NETLIST) $@
 
 $(RESULTS)/1_2_yosys.sdc: $(SDC)
@@ -183,7 +185,7 @@ $(ECO_BUILD)/source.sha: FORCE
 	$(call stamp,eco/$(ECO_NAME).patch $(RTL) $(sort $(wildcard tb/* model/*.sv)) design.json scripts/eco_source.sh)
 
 $(ECO_SRC)/design.json: $(ECO_BUILD)/source.sha
-	sh scripts/eco_source.sh eco/$(ECO_NAME).patch $(ECO_SRC)
+	sh scripts/eco_source.sh $(ECO_SRC) eco/$(ECO_NAME).patch
 
 eco-source: $(ECO_SRC)/design.json
 
@@ -208,31 +210,37 @@ eco-seq-exhausted: eco $(ECO_SYNTH)
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory $(ECO_FOLDERS) $(ECO_REPORTS)/6_final_timing.txt
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/layout_inputs.sha
-	mkdir -p $(ECO_BUILD)/layout $(ECO_RESULTS)
-	rm -rf $(ECO_BUILD)/repair1 $(ECO_BUILD)/repair2 $(ECO_RESULTS)/6_* $(ECO_REPORTS) $(FLOW_BUILD)/orfs/logs/asap7/saki_efe/$(ECO_NAME)
-	python3 scripts/eco_patch.py $(BASE_RESULTS)/6_final.v $(BASE_RESULTS)/6_final.def $(ECO_SYNTH) \
-	    $(ECO_BUILD)/layout/patch.tcl $(ECO_BUILD)/layout/patch.rpt $(ECO_LIBS)
-	ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(ECO_BUILD)/layout/patch.tcl ECO_WORK=$(ECO_BUILD)/layout \
-	    ECO_OUTPUT=$(ECO_BUILD)/layout/patched.odb CHAIN_TABLE_IN=$(FLOW_BUILD)/scan_chains.tsv \
-	    CHAIN_TABLE_OUT=$(ECO_BUILD)/scan_chains.tsv \
-	    $(PNR) flow/eco_seq_exhausted.tcl > $(ECO_BUILD)/layout/patch.log 2>&1 || (tail -20 $(ECO_BUILD)/layout/patch.log; exit 1)
-	grep "^eco_seq:" $(ECO_BUILD)/layout/patch.log
+# The layout of an ECO: start results, ECO build folder, synthesis, ECO results, start
+# chain table, ECO reports, flow variant, the prefix of the new cells' names and the pin
+# counts of the nets that place the new cells (empty for the script's own).
+define ECO_LAYOUT
+	mkdir -p $(2)/layout $(4)
+	rm -rf $(2)/repair1 $(2)/repair2 $(4)/6_* $(6) $(FLOW_BUILD)/orfs/logs/asap7/saki_efe/$(7)
+	ECO_PREFIX=$(8) python3 scripts/eco_patch.py $(1)/6_final.v $(1)/6_final.def $(3) \
+	    $(2)/layout/patch.tcl $(2)/layout/patch.rpt $(ECO_LIBS)
+	ECO_PREFIX=$(8) $(if $(9),ECO_PLACE_FANOUTS="$(9)") ECO_INPUT=$(1)/6_final.odb ECO_PATCH=$(2)/layout/patch.tcl ECO_WORK=$(2)/layout \
+	    ECO_OUTPUT=$(2)/layout/patched.odb CHAIN_TABLE_IN=$(5) CHAIN_TABLE_OUT=$(2)/scan_chains.tsv \
+	    $(PNR) flow/eco_seq_exhausted.tcl > $(2)/layout/patch.log 2>&1 || (tail -20 $(2)/layout/patch.log; exit 1)
+	grep "^$(8):" $(2)/layout/patch.log
 	for pass in 1 2; do \
-	    work=$(ECO_BUILD)/repair$$pass; \
+	    work=$(2)/repair$$pass; \
 	    mkdir -p $$work; \
-	    input=$$([ $$pass = 1 ] && echo $(ECO_BUILD)/layout/patched.odb || echo $(ECO_BUILD)/repair1/routed.odb); \
+	    input=$$([ $$pass = 1 ] && echo $(2)/layout/patched.odb || echo $(2)/repair1/routed.odb); \
 	    output=$$work/routed.odb; \
 	    ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_WORK=$$work SESSION_EXE=$(PNR_EXE) THREADS=$(LAYOUT_THREADS) \
 	        $(PNR) flow/eco.tcl > $$work/eco.log 2>&1 || { tail -20 $$work/eco.log; exit 1; }; \
 	    grep "^eco:" $$work/eco.log; \
 	done
-	ECO_INPUT=$(ECO_BUILD)/repair2/routed.odb ECO_OUTPUT=$@ ECO_WORK=$(ECO_BUILD)/repair2 \
-	    $(PNR) flow/eco_electrical.tcl > $(ECO_BUILD)/repair2/electrical.log 2>&1 \
-	    || (tail -20 $(ECO_BUILD)/repair2/electrical.log; exit 1)
-	grep "^eco_electrical:" $(ECO_BUILD)/repair2/electrical.log
-	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_INPUT=$(2)/repair2/routed.odb ECO_OUTPUT=$(4)/6_1_fill.odb ECO_WORK=$(2)/repair2 \
+	    $(PNR) flow/eco_electrical.tcl > $(2)/repair2/electrical.log 2>&1 \
+	    || (tail -20 $(2)/repair2/electrical.log; exit 1)
+	grep "^eco_electrical:" $(2)/repair2/electrical.log
+	cp $(1)/5_route.sdc $(4)/5_route.sdc
+	cp $(1)/6_1_fill.sdc $(4)/6_1_fill.sdc
+endef
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/layout_inputs.sha
+	$(call ECO_LAYOUT,$(BASE_RESULTS),$(ECO_BUILD),$(ECO_SYNTH),$(ECO_RESULTS),$(FLOW_BUILD)/scan_chains.tsv,$(ECO_REPORTS),$(ECO_NAME),eco_seq)
 
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_NAME) -o $(abspath $(ECO_RESULTS))/6_1_fill.odb -o $(abspath $(ECO_RESULTS))/6_1_fill.sdc \
@@ -280,25 +288,95 @@ eco-loop:
 	done
 
 
+# FIXES ECO OF RELEASE 1.1
+# eco/fixes.patch applied after eco/seq_exhausted.patch, in a copy under FIX_BUILD, mends
+# the decap holdback, the encap outer length and the decap idle edge. Its layout starts
+# from the routed release 1.1 layout and is made as that ECO was, with new cells named
+# eco_fix_*. Its synthesis is also the square derivative's netlist.
+FIX_NAME    = fixes
+FIX_BUILD   = build/eco/$(FIX_NAME)
+FIX_SRC     = $(FIX_BUILD)/src
+FIX_RTL     = $(FIX_SRC)/rtl/saki_pkg.sv $(filter-out $(FIX_SRC)/rtl/saki_pkg.sv,$(sort $(wildcard $(FIX_SRC)/rtl/*.sv)))
+FIX_SYNTH   = $(FIX_BUILD)/synth/saki_efe.v
+FIX_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/saki_efe/$(FIX_NAME)
+FIX_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/saki_efe/$(FIX_NAME)
+FIX_PATCHES = eco/$(ECO_NAME).patch eco/$(FIX_NAME).patch
+
+$(FIX_BUILD)/source.sha: FORCE
+	$(call stamp,$(FIX_PATCHES) $(RTL) $(sort $(wildcard tb/* model/*.sv)) design.json scripts/eco_source.sh)
+
+$(FIX_SRC)/design.json: $(FIX_BUILD)/source.sha
+	sh scripts/eco_source.sh $(FIX_SRC) $(FIX_PATCHES)
+
+fixes-source: $(FIX_SRC)/design.json
+
+$(FIX_BUILD)/synth/inputs.sha: $(FIX_SRC)/design.json FORCE
+	$(call stamp,$(FIX_RTL) $(SDC) tools/synth.tcl)
+
+$(FIX_SYNTH): $(FIX_BUILD)/synth/inputs.sha
+	mkdir -p $(FIX_BUILD)/synth
+	rm -rf $(FIX_BUILD)/synth/stages
+	$(SYNTH_TCL) tools/synth.tcl flat $(FIX_BUILD)/synth $(SDC) $(FIX_RTL) > $(FIX_BUILD)/synth/synth.log 2>&1 \
+	    || (tail -20 $(FIX_BUILD)/synth/synth.log; exit 1)
+	tail -5 $(FIX_BUILD)/synth/synth.log
+
+fixes-synth: $(FIX_SYNTH)
+
+$(FIX_BUILD)/layout_inputs.sha: FORCE
+	$(call stamp,$(ECO_RESULTS)/6_final.odb $(FIX_SYNTH) scripts/eco_patch.py flow/eco_seq_exhausted.tcl flow/eco.tcl \
+	    flow/eco_electrical.tcl Makefile $(ECO_BUILD)/scan_chains.tsv)
+
+eco-fixes: eco-seq-exhausted $(FIX_SYNTH)
+	$(MAKE) --no-print-directory $(FIX_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(FIX_FOLDERS) $(FIX_REPORTS)/6_final_timing.txt
+
+$(FIX_RESULTS)/6_1_fill.odb: $(FIX_BUILD)/layout_inputs.sha
+	$(call ECO_LAYOUT,$(ECO_RESULTS),$(FIX_BUILD),$(FIX_SYNTH),$(FIX_RESULTS),$(ECO_BUILD)/scan_chains.tsv,$(FIX_REPORTS),$(FIX_NAME),eco_fix,8 40 100000)
+
+$(FIX_RESULTS)/6_final.def: $(FIX_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(FIX_NAME) -o $(abspath $(FIX_RESULTS))/6_1_fill.odb -o $(abspath $(FIX_RESULTS))/6_1_fill.sdc \
+	    -o $(abspath $(FIX_RESULTS))/5_route.sdc finish
+
+# The release 1.1 cells that the fixes patch removed, as exceptions to the kept placement.
+eco-fixes-frozen: $(FIX_RESULTS)/6_1_fill.odb
+	{ echo "# Generated by make eco-fixes-frozen from the fixes patch's list of removed cells. Every"; \
+	  echo "# load of these release 1.1 cells moved to the copied logic, so they were taken out."; \
+	  echo "[frozen]"; \
+	  echo "except = ["; \
+	  sed -e 's/\\/\\\\/g' -e 's/.*/    "&",/' $(FIX_BUILD)/layout/patch.removed; \
+	  echo "]"; } > signoff/saki_efe_$(FIX_NAME).removed.toml
+
+FIX_FOLDERS = RESULTS=$(FIX_RESULTS) REPORTS=$(FIX_REPORTS) CHAIN_TABLE=$(FIX_BUILD)/scan_chains.tsv \
+    CHECKS_BUILD=build/checks-$(FIX_NAME)
+
+eco-fixes-skew:
+	$(MAKE) --no-print-directory $(FIX_FOLDERS) clock-skew STAGE=6_final
+
+# The fixes ECO's layout with its new cells in red.
+picture-eco-fixes:
+	DEF=$(FIX_RESULTS)/6_final.def PNG=$(or $(PNG),$(FIX_BUILD)/units.png) HIGHLIGHT='^eco_fix_' \
+	    python3 scripts/picture_units.py
+
+
 # RELEASE 1.3: THE SQUARE DERIVATIVE WITH SPARE CELLS
-# Release 1.1's netlist, the ECO's reference synthesis, laid out in full from its own
-# settings, floorplan and pin files under flow/square. Every layout target of release 1.0
+# The fixes ECO's synthesis (release 1.1 with eco/fixes.patch) laid out in full from its
+# own settings, floorplan and pin files under flow/square. Every layout target of release 1.0
 # serves it through square-TARGET, for example make square-grt or make square-eco. The
 # other 1.0 hooks are used as they are, since they find their objects by query. Release
 # 1.2 was the same flow variant without spares, at commit 7eb6894.
 SQUARE_BUILD   = $(FLOW_BUILD)/square
 SQUARE_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/saki_efe/square
 SQUARE_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/saki_efe/square
-SQUARE_INPUTS  = $(SDC) $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl)) $(wildcard flow/square/*) tools/tools.mk
-SQUARE_VARS    = LAYOUT_VARIANT=square LAYOUT_CONFIG=flow/square/config.mk LAYOUT_NETLIST=$(ECO_SYNTH) \
+SQUARE_INPUTS  = $(SDC) $(filter-out $(ECO_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard flow/square/*) tools/tools.mk
+SQUARE_VARS    = LAYOUT_VARIANT=square LAYOUT_CONFIG=flow/square/config.mk LAYOUT_NETLIST=$(FIX_SYNTH) \
     LAYOUT_FLAGS=FLOW_VARIANT=square LAYOUT_BUILD=$(SQUARE_BUILD) LAYOUT_INPUTS="$(SQUARE_INPUTS)" \
-    CHAIN_TABLE=$(SQUARE_BUILD)/scan_chains.tsv CHECKS_BUILD=build/checks-square BENCH_ROOT=$(ECO_SRC) \
-    SYNTH_REFERENCE=$(ECO_SYNTH) OUTLINE_CONFIG=flow/square/config.mk OUTLINE_RATIO=1.0 \
+    CHAIN_TABLE=$(SQUARE_BUILD)/scan_chains.tsv CHECKS_BUILD=build/checks-square BENCH_ROOT=$(FIX_SRC) \
+    SYNTH_REFERENCE=$(FIX_SYNTH) OUTLINE_CONFIG=flow/square/config.mk OUTLINE_RATIO=1.0 \
     BUMPS=signoff/saki_efe_square.bumps.toml SIGNOFF_CONFIG=signoff/saki_efe_square.toml OWN_CHECKS="$(SQUARE_CHECKS)" IR_SHARE=1.5
 SQUARE_CHECKS  = check-slvt check-outline check-clock-skew check-reset-x check-scan-shift check-idle-power \
     check-mode-switch-netlist check-ir-worst check-spares check-pins
 
-square-%: $(ECO_SYNTH)
+square-%: $(FIX_SYNTH)
 	$(MAKE) --no-print-directory $(SQUARE_VARS) $*
 
 # RELEASE 1.2 PINS
@@ -333,11 +411,12 @@ released-pins-file:
 # corner, from the final layout. Each SDC and model is then read back in a fresh
 # session of the open timer, the SDC against the written netlist, and any warning, error
 # or missing view fails the target.
-# RELEASE=1.1 writes the views of the ECO's layout and RELEASE=1.3 those of the square
-# derivative, each into a folder of its own.
+# RELEASE=1.1 writes the views of the ECO's layout, RELEASE=fixes those of the fixes ECO's
+# and RELEASE=1.3 those of the square derivative, each into a folder of its own.
 RELEASE ?= 1.0
-VIEW_RESULTS = $(if $(filter 1.1,$(RELEASE)),$(ECO_RESULTS),$(if $(filter 1.3,$(RELEASE)),$(SQUARE_RESULTS),$(RESULTS)))
-VIEWS_DIR = $(FLOW_BUILD)/views$(if $(filter 1.1 1.3,$(RELEASE)),-$(RELEASE))
+VIEW_RESULTS = $(if $(filter 1.1,$(RELEASE)),$(ECO_RESULTS),$(if $(filter fixes,$(RELEASE)),$(FIX_RESULTS),\
+    $(if $(filter 1.3,$(RELEASE)),$(SQUARE_RESULTS),$(RESULTS))))
+VIEWS_DIR = $(FLOW_BUILD)/views$(if $(filter 1.1 fixes 1.3,$(RELEASE)),-$(RELEASE))
 VIEW_MODES = high low shift capture
 TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(mode):sdc $(mode):slow $(mode):fast)
 views:
@@ -414,10 +493,11 @@ bench-random:
 # bench and the 1.0 flow, and its checks follow theirs.
 ci:
 	signoff run signoff/saki_efe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
-	$(MAKE) eco-source
+	$(MAKE) eco-source fixes-source
 	rm -f build/ci-square.status
 	( $(MAKE) square-place-dp > build/ci-square.log 2>&1; echo $$? > build/ci-square.status ) &
 	signoff run signoff/saki_efe_seq_exhausted.toml -j $(THREADS) --only design,bench --out build/signoff-bench-$(ECO_NAME)
+	signoff run signoff/saki_efe_$(FIX_NAME).toml -j $(THREADS) --only design,bench --out build/signoff-bench-$(FIX_NAME)
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) place-dp

@@ -11,6 +11,7 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set work $::env(ECO_WORK)
+set ::prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_seq"}]
 
 proc count_cells {block} {
     set count 0
@@ -38,7 +39,7 @@ proc driver_of {net} {
 }
 
 set cells_before [count_cells $block]
-puts "eco_seq: $cells_before cells in the routed 1.0 layout"
+puts "${::prefix}: $cells_before cells in the routed start layout"
 
 # FILLERS
 # Fillers leave for the new cells and the same kinds come back after legalization.
@@ -55,14 +56,18 @@ remove_fillers
 # register inputs and removes the cells that lost all their loads.
 source $::env(ECO_PATCH)
 set new_cells [llength $patch_new_cells]
-puts "eco_seq: $new_cells cells added by the patch"
+puts "${::prefix}: $new_cells cells added by the patch"
 
 # PLACES OF NEW CELLS
 # Each new cell starts at the centre of the placed cells it shares a net with, in passes,
 # so that a chain of new cells settles between its old ends. Clock and other wide nets
-# are left out of the average.
+# are left out of the average: nets up to the first pin count of ECO_PLACE_FANOUTS count
+# first, and each later count is taken once no cell can be placed with the one before.
+# A low first count keeps a gate between two new cells from being drawn away by a wide
+# control net that it also reads.
 set placed [dict create]
-set fanout_limit 40
+set fanout_limits [expr {[info exists ::env(ECO_PLACE_FANOUTS)] ? $::env(ECO_PLACE_FANOUTS) : {40 100000}}]
+set fanout_limit [lindex $fanout_limits 0]
 for {set pass 0} {$pass < 40} {incr pass} {
     set progress 0
     foreach inst $patch_new_cells {
@@ -91,12 +96,13 @@ for {set pass 0} {$pass < 40} {incr pass} {
         incr progress
     }
     if {$progress == 0} {
-        if {$fanout_limit > 1000} break
-        set fanout_limit 100000
+        set fanout_limits [lrange $fanout_limits 1 end]
+        if {[llength $fanout_limits] == 0} break
+        set fanout_limit [lindex $fanout_limits 0]
     }
 }
 if {[dict size $placed] != $new_cells} {
-    error "eco_seq: [expr {$new_cells - [dict size $placed]}] new cells have no placed neighbour"
+    error "${::prefix}: [expr {$new_cells - [dict size $placed]}] new cells have no placed neighbour"
 }
 
 # CLOCK, SCAN ENABLE AND CHAIN
@@ -123,6 +129,37 @@ proc chain_successor {net} {
     return ""
 }
 
+# STALE REGISTERS
+# A register that the new netlist no longer has leaves its chain: the chain's next input
+# takes the register's scan input, and the register is removed. Its output must feed
+# nothing else by now.
+foreach name $patch_stale_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "${::prefix}: no register $name"
+    }
+    set output [[$inst findITerm QN] getNet]
+    set successor [chain_successor $output]
+    if {$successor eq ""} {
+        error "${::prefix}: the chain after $name is not found"
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $successor} {
+            error "${::prefix}: removed register $name still feeds [[$iterm getInst] getName]"
+        }
+    }
+    set input [[$inst findITerm SI] getNet]
+    $successor disconnect
+    $successor connect $input
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend patch_touched [[$iterm getNet] getName]
+        }
+    }
+    odb::dbInst_destroy $inst
+    puts "${::prefix}: $name taken out of its chain and removed"
+}
+
 foreach name $patch_register_names {
     set inst [$block findInst $name]
     set unit [string range $name 0 [string last . $name]]
@@ -139,7 +176,7 @@ foreach name $patch_register_names {
         }
     }
     if {$best eq ""} {
-        error "eco_seq: no scan register of [string trimright $unit .] near $name"
+        error "${::prefix}: no scan register of [string trimright $unit .] near $name"
     }
     set neighbour [lindex $best 1]
     foreach pin {CLK SE} {
@@ -149,13 +186,13 @@ foreach name $patch_register_names {
     set neighbour_output [[$neighbour findITerm QN] getNet]
     set successor [chain_successor $neighbour_output]
     if {$successor eq ""} {
-        error "eco_seq: the chain after [$neighbour getName] is not found"
+        error "${::prefix}: the chain after [$neighbour getName] is not found"
     }
     $successor disconnect
     $successor connect [[$inst findITerm QN] getNet]
     [$inst findITerm SI] connect $neighbour_output
     lappend patch_touched [$neighbour_output getName]
-    puts "eco_seq: $name clocked and chained after [$neighbour getName]"
+    puts "${::prefix}: $name clocked and chained after [$neighbour getName]"
 }
 
 # WIDE NETS
@@ -194,14 +231,14 @@ foreach name [lsort -unique $patch_touched] {
         set dbu [$block getDbUnitsPerMicron]
         set where [list [expr {$xs / [llength $group] / double($dbu)}] [expr {$ys / [llength $group] / double($dbu)}]]
         set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location $where \
-            -buffer_name eco_seq_fanout -net_name eco_seq_fanout]
+            -buffer_name ${::prefix}_fanout -net_name ${::prefix}_fanout]
         set inst [$block findInst [get_full_name $buffer]]
         lappend patch_new_cells $inst
         lappend patch_touched [[[$inst findITerm Y] getNet] getName]
         incr buffered
     }
 }
-puts "eco_seq: $buffered buffers put on wide nets"
+puts "${::prefix}: $buffered buffers put on wide nets"
 
 # OPEN NETS
 # Nets that lost every pin to the patch are removed.
@@ -213,7 +250,7 @@ foreach net [$block getNets] {
         incr removed_nets
     }
 }
-puts "eco_seq: $removed_nets nets without pins removed"
+puts "${::prefix}: $removed_nets nets without pins removed"
 
 # LEGALIZATION
 # Only the new cells move: every old cell is locked around detailed placement.
@@ -269,7 +306,7 @@ foreach row $rows {
     lassign $row index kind length inverts first last
     set gate [$block findInst "u_scan_out_gate.g_chain\\\[$index\\\].u_gate"]
     if {$gate eq "NULL"} {
-        error "eco_seq: no scan_out gate for chain $index"
+        error "${::prefix}: no scan_out gate for chain $index"
     }
     set net [[$gate findITerm A] getNet]
     set count 0
@@ -294,15 +331,15 @@ foreach row $rows {
             }
             set net [[$cell findITerm A] getNet]
         } else {
-            error "eco_seq: chain $index passes [$cell getName] ($master)"
+            error "${::prefix}: chain $index passes [$cell getName] ($master)"
         }
     }
     puts $table [join [list $index $kind $count [expr {($count + $inverters) % 2}] $first_flop $last_flop] "\t"]
     if {$count != $length} {
-        puts "eco_seq: chain $index now holds $count registers (was $length)"
+        puts "${::prefix}: chain $index now holds $count registers (was $length)"
     }
 }
 close $table
 
 write_db $::env(ECO_OUTPUT)
-puts "eco_seq: [count_cells $block] cells after the patch ([expr {[count_cells $block] - $cells_before}] net), $new_cells added, [llength $touched] nets touched, $cleared wires removed"
+puts "${::prefix}: [count_cells $block] cells after the patch ([expr {[count_cells $block] - $cells_before}] net), $new_cells added, [llength $touched] nets touched, $cleared wires removed"

@@ -9,12 +9,12 @@ CHAIN_TABLE   ?= $(FLOW_BUILD)/scan_chains.tsv
 CHECK_TREE    ?= 1
 export BENCH_ROOT
 TOP_MAKEFILE  ?= Makefile
-FLOW_TARGET   ?= eco-seq-exhausted
+FLOW_TARGET   ?= eco-fixes
 
 OWN_CHECKS ?= check-slvt check-outline check-clock-skew check-reset-x check-scan-shift check-idle-power \
               check-mode-switch-netlist
 
-.PHONY: own-checks eco-own-checks signoff check-ir-worst check-released $(OWN_CHECKS)
+.PHONY: own-checks eco-own-checks fixes-own-checks signoff check-ir-worst check-released $(OWN_CHECKS)
 
 # LAYOUT
 check-slvt:
@@ -131,8 +131,8 @@ own-checks:
 	echo "own checks passed"
 
 # SIGN-OFF
-# From a clean checkout: the flow to the final 1.0 layout, the release 1.1 ECO on it and the
-# square derivative's full layout, then the check that the rebuilt 1.0 and 1.1 layouts equal
+# From a clean checkout: the flow to the final 1.0 layout, the release 1.1 ECO on it, the
+# fixes ECO on that, and the square derivative's full layout, then the check that the rebuilt 1.0 and 1.1 layouts equal
 # the released ones, the rebuild of release 1.2's pin stage and its comparison with the pin
 # file, and for each layout the sign-off command and the project's own checks.
 # Each step runs even when one before it failed. SIGNOFF_FLAGS adds options to the sign-off
@@ -144,11 +144,18 @@ ECO_CHECK_FOLDERS = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) CHAIN_TABLE=$(
 eco-own-checks: eco-source
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(ECO_CHECK_FOLDERS) own-checks
 
-# The sign-off runs go in two batches, 1.0 and 1.1 side by side at six jobs each and then the
-# square alone at twelve, and print their reports when all have ended. Each run's own process
-# holds about 8 GB, and three side by side with their jobs ran out of the 47 GB of memory.
-SIGNOFF_BATCHES ?= saki_efe:6,saki_efe_$(ECO_NAME):6 saki_efe_square:12
-SIGNOFF_RUNS = saki_efe saki_efe_$(ECO_NAME) saki_efe_square
+FIX_CHECK_FOLDERS = RESULTS=$(FIX_RESULTS) REPORTS=$(FIX_REPORTS) CHAIN_TABLE=$(FIX_BUILD)/scan_chains.tsv \
+    CHECKS_BUILD=build/checks-$(FIX_NAME) BENCH_ROOT=$(FIX_SRC)
+
+fixes-own-checks: fixes-source
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(FIX_CHECK_FOLDERS) own-checks
+
+# The sign-off runs go in batches of at most two side by side, 1.0 with 1.1, then the
+# fixes ECO, then the square, and print their reports when all have ended. Each run's own
+# process holds about 8 GB, and three side by side with their jobs ran out of the 47 GB of
+# memory.
+SIGNOFF_BATCHES ?= saki_efe:6,saki_efe_$(ECO_NAME):6 saki_efe_$(FIX_NAME):12 saki_efe_square:12
+SIGNOFF_RUNS = saki_efe saki_efe_$(ECO_NAME) saki_efe_$(FIX_NAME) saki_efe_square
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(FLOW_TARGET) || failed="$$failed flow"; \
@@ -174,6 +181,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) eco-own-checks || failed="$$failed own-checks-$(ECO_NAME)"; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) fixes-own-checks || failed="$$failed own-checks-$(FIX_NAME)"; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) square-own-checks || failed="$$failed own-checks-square"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"

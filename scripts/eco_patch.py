@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
 # Usage: eco_patch.py OLD.v OLD.def NEW.v PATCH.tcl REPORT.txt LIBERTY...
+# New cells and nets are named ECO_PREFIX_N (eco_seq by default), so that a second ECO on
+# a patched layout gets names of its own.
+import os
 import random
 import re
 import sys
@@ -12,6 +15,7 @@ SIGNATURE_GROUPS = [(1, 1)] * 64 + [(1, k) for k in range(2, 8)] + [(k, 1) for k
 MIN_ONES = 8                 # a signature this close to a constant is never matched
 SCAN_MASTER = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 SKIPPED_PORTS = re.compile(r"^scan_")
+PREFIX = os.environ.get("ECO_PREFIX", "eco_seq")
 
 
 # LIBERTY
@@ -356,8 +360,8 @@ def main():
             created[net] = mapped
             return mapped
         counter[0] += 1
-        instance = "eco_seq_%d" % counter[0]
-        output = "eco_seq_net_%d" % counter[0]
+        instance = "%s_%d" % (PREFIX, counter[0])
+        output = "%s_net_%d" % (PREFIX, counter[0])
         created[net] = output
         connections = {driver_pin: output}
         for pin in sorted(library[master]["in"]):
@@ -397,7 +401,16 @@ def main():
                 used_by_patch.add(net)
     for name, pin, source in rewired:
         used_by_patch.add(source)
-    dead = set()
+    # Scan registers that the new netlist no longer has leave the layout, and the logic that
+    # fed only them goes with them. The layout script takes each out of its chain.
+    stale = sorted(name for name in old.insts if old.kind(name) == "seq" and name not in new.insts
+                   and old.insts[name][0].startswith("SDF"))
+    dead = set(stale)
+    for name in stale:
+        master, pins = old.insts[name]
+        for pin, net in pins.items():
+            if pin in library[master]["in"] and pin not in ("CLK", "SE", "SI"):
+                removed_pins[net].add((name, pin))
     changed = True
     while changed:
         changed = False
@@ -483,7 +496,7 @@ def main():
 
     lines.append("")
     lines.append("# DEAD CELLS")
-    for name in sorted(dead):
+    for name in sorted(dead - set(stale)):
         lines.append("set inst [patch_find {%s}]" % odb_name(name))
         lines.append("foreach iterm [$inst getITerms] {")
         lines.append("    if {[$iterm getNet] ne \"NULL\"} { lappend ::patch_touched [[$iterm getNet] getName] }")
@@ -492,19 +505,22 @@ def main():
 
     lines.append("")
     lines.append("set patch_register_names [list %s]" % " ".join("{%s}" % odb_name(n) for n in new_registers))
+    lines.append("set patch_stale_names [list %s]" % " ".join("{%s}" % odb_name(n) for n in stale))
 
     open(patch_path, "w").write("\n".join(lines) + "\n")
     open(patch_path.rsplit(".", 1)[0] + ".removed", "w").write("".join(name + "\n" for name in sorted(dead)))
-    report.write("cells copied: %d, old cells removed: %d, inputs rewired: %d\n" %
-                 (len(copies), len(dead), len(rewired)))
+    report.write("cells copied: %d, old cells removed: %d (%d registers), inputs rewired: %d\n" %
+                 (len(copies), len(dead), len(stale), len(rewired)))
+    for name in stale:
+        report.write("  removed register %s\n" % name)
     masters = defaultdict(int)
     for instance, master, connections in copies:
         masters[master] += 1
     for master, count in sorted(masters.items()):
         report.write("  %5d %s\n" % (count, master))
     report.close()
-    print("eco_patch: %d inputs changed, %d new registers, %d cells copied, %d cells removed" %
-          (len(targets), len(new_registers), len(copies), len(dead)))
+    print("eco_patch: %d inputs changed, %d new registers, %d cells copied, %d cells removed, %d of them registers" %
+          (len(targets), len(new_registers), len(copies), len(dead), len(stale)))
 
 
 if __name__ == "__main__":

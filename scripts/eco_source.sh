@@ -1,21 +1,23 @@
 #!/bin/sh
-# Usage: eco_source.sh PATCH OUT_DIR
-# A copy of the frozen RTL, bench, reference model and design file with an ECO's patch
-# applied. The copy's design file names the copied files, so the sign-off command and
-# synthesis read the patched sources from the project's root.
+# Usage: eco_source.sh OUT_DIR PATCH...
+# A copy of the frozen RTL, bench, reference model and design file with ECO patches
+# applied in the order given. The copy's design file names the copied files, so the
+# sign-off command and synthesis read the patched sources from the project's root.
 set -eu
-patch_file=$1
-out=$2
+out=$1
+shift
 
-[ -f "$patch_file" ] || { echo "eco_source: no patch $patch_file"; exit 1; }
 rm -rf "$out"
 mkdir -p "$out"
 cp -r rtl tb model design.json "$out"
-patch -d "$out" -p1 --no-backup-if-mismatch -s < "$patch_file" || { echo "eco_source: $patch_file does not apply"; exit 1; }
-if find "$out" -name '*.rej' | grep -q .; then
-    echo "eco_source: rejected parts left in $out"
-    exit 1
-fi
+for patch_file in "$@"; do
+    [ -f "$patch_file" ] || { echo "eco_source: no patch $patch_file"; exit 1; }
+    patch -d "$out" -p1 --no-backup-if-mismatch -s < "$patch_file" || { echo "eco_source: $patch_file does not apply"; exit 1; }
+    if find "$out" -name '*.rej' | grep -q .; then
+        echo "eco_source: rejected parts of $patch_file left in $out"
+        exit 1
+    fi
+done
 
 python3 - "$out" <<'PYTHON'
 import json, sys
@@ -30,4 +32,4 @@ design["model"] = prefix(design["model"])
 json.dump(design, open(path, "w"), indent=2)
 open(path, "a").write("\n")
 PYTHON
-echo "eco_source: $patch_file applied in $out"
+echo "eco_source: $* applied in $out"

@@ -1,16 +1,16 @@
 include = ["signoff/saki_efe_square.limits.toml", "$bumps"]
-design = "build/eco/seq_exhausted/src/design.json"
+design = "build/eco/fixes/src/design.json"
 patience = 3
 
 [vars]
 bumps = "signoff/saki_efe_square.bumps.toml"   # the bump model of the square floorplan
 layout = "6_final"                         # a stage of the flow: -D layout=3_5_place_dp while working
 
-# The sources and bench are release 1.1's, and the reference for equivalence is the same
-# synthesis as the ECO's. The layout is the square flow variant, built in full, with spare
+# The sources and bench are release 1.1's with the fixes patch, and the reference for
+# equivalence is the same synthesis as the fixes ECO's. The layout is the square flow variant, built in full, with spare
 # cells, which need no entry here.
 [files]
-synth = "build/eco/seq_exhausted/synth/saki_efe.v"
+synth = "build/eco/fixes/synth/saki_efe.v"
 def = "build/flow/orfs/results/asap7/saki_efe/square/$layout.def"
 gds = "build/flow/orfs/results/asap7/saki_efe/square/6_final.gds"
 
@@ -168,7 +168,7 @@ patch = "tests/cases/faults/tall_outline.patch"
 build = "sh tests/cases/faults/tall_outline.sh"
 command = "make square-check-outline $(test -f build/faults/outline/6_final.def && echo CHECK_DEF=build/faults/outline/6_final.def)"
 says = "height 1.5000 times the width"
-needs = ["build/flow/orfs/results/asap7/saki_efe/square/6_final.def", "build/eco/seq_exhausted/synth/saki_efe.v"]
+needs = ["build/flow/orfs/results/asap7/saki_efe/square/6_final.def", "build/eco/fixes/synth/saki_efe.v"]
 
 # A pin moved by one M4 track in the final layout must fail the frozen check.
 [[fault]]

@@ -7,8 +7,8 @@ FLOW_DIR := $(abspath $(SQUARE_DIR)/..)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
 # SYNTHESIS
-# The release 1.1 netlist, the same synthesis as the ECO's reference.
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/eco/seq_exhausted/synth/saki_efe.v
+# The synthesis of release 1.1 with the fixes patch, the fixes ECO's reference.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/eco/fixes/synth/saki_efe.v
 export SDC_FILE             = $(PROJECT_DIR)/constraints/saki_efe.sdc
 export ASAP7_USE_VT         = LVT RVT SLVT
 export CORNER               = WC
