@@ -109,24 +109,48 @@ if {[dict size $placed] != $new_cells} {
 # A new register joins the nearest scan register of its unit: it takes the same clock
 # leaf and scan enable, and follows it in its chain.
 proc chain_successor {net} {
-    # The load on a scan register's output that leads on in the chain, directly or through
-    # the hold buffers that the flow put on the chain.
+    # The load on a scan register's output that leads on in the chain: the next scan input
+    # itself, or a hold buffer that the flow put on the chain and that feeds nothing else.
+    # Where a buffer or inverter on the way also feeds logic, the scan input behind it is
+    # returned, so that the logic keeps its driver.
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set cell [$iterm getInst]
-        set master [[$cell getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" || [string match "u_scan_out_gate.*" [$cell getName]]} {
+        if {[[$iterm getMTerm] getName] eq "SI" || [string match "u_scan_out_gate.*" [$cell getName]]} {
             return $iterm
         }
-        if {[regexp {^(BUF|HB|INV)} $master]} {
-            set out [[$cell findITerm Y] getNet]
-            if {$out ne "NULL" && [chain_successor $out] ne ""} {
-                return $iterm
-            }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cell [$iterm getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} continue
+        set out [[$cell findITerm Y] getNet]
+        if {$out eq "NULL"} continue
+        set deeper [chain_successor $out]
+        if {$deeper eq ""} continue
+        if {[chain_only $out]} {
+            return $iterm
         }
+        return $deeper
     }
     return ""
+}
+
+# Whether every load of a net is a scan input, the scan_out gate or a buffer of such loads
+proc chain_only {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cell [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" || [string match "u_scan_out_gate.*" [$cell getName]]} continue
+        if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+            return 0
+        }
+        set out [[$cell findITerm Y] getNet]
+        if {$out eq "NULL" || ![chain_only $out]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # STALE REGISTERS

@@ -16,6 +16,9 @@ MIN_ONES = 8                 # a signature this close to a constant is never mat
 SCAN_MASTER = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 SKIPPED_PORTS = re.compile(r"^scan_")
 PREFIX = os.environ.get("ECO_PREFIX", "eco_seq")
+# Registers whose change the random values miss (sign-off's equivalence names them) are listed
+# in the file ECO_FORCE. Their whole logic back to registers, ports and macros is copied.
+FORCE = os.environ.get("ECO_FORCE")
 
 
 # LIBERTY
@@ -278,6 +281,21 @@ def main():
         for pin, net in new.insts[name][1].items():
             if pin not in ("CLK",) and not pin.startswith("Q"):
                 targets.append((name, pin))
+    forced = set()
+    if FORCE:
+        listed = set(line.strip() for line in open(FORCE) if line.strip() and not line.startswith("#"))
+        for name in sorted(new.insts):
+            if name.split("$")[0] in listed and new.kind(name) == "seq" and name in old.insts:
+                forced.add(name)
+                for pin in sorted(new.insts[name][1]):
+                    base = pin.split("[")[0]
+                    if base in library[new.insts[name][0]]["out"] or base in ("CLK", "clk"):
+                        continue
+                    if (name, pin) not in targets:
+                        targets.append((name, pin))
+        missing = listed - set(name.split("$")[0] for name in forced)
+        if missing:
+            sys.exit("eco_patch: forced registers not found: %s" % " ".join(sorted(missing)))
     report.write("changed inputs: %d, new registers: %d\n" % (len(targets), len(new_registers)))
     for target in targets:
         report.write("  changed %s/%s\n" % target)
@@ -338,9 +356,12 @@ def main():
                 best = (distance, net)
         return best[1]
 
-    def copy(net, anchor):
-        if net in created:
-            return created[net]
+    created_exact = {}
+
+    def copy(net, anchor, exact=False):
+        cache = created_exact if exact else created
+        if net in cache:
+            return cache[net]
         key = new.leaf_key(net)
         if key is not None and key[0] != "open":
             mapped = old_net_for_leaf(net)
@@ -350,23 +371,23 @@ def main():
                     mapped = nearest(by_signature[value], anchor)
             if mapped is None:
                 sys.exit("eco_patch: leaf %s has no counterpart" % net)
-            created[net] = mapped
+            cache[net] = mapped
             return mapped
         value = new_sim.value(net)
         driver_name, driver_pin = new.driver[net]
         master, pins = new.insts[driver_name]
-        if value in by_signature and not master.startswith("TIE"):
+        if not exact and value in by_signature and not master.startswith("TIE"):
             mapped = nearest(by_signature[value], anchor)
-            created[net] = mapped
+            cache[net] = mapped
             return mapped
         counter[0] += 1
         instance = "%s_%d" % (PREFIX, counter[0])
         output = "%s_net_%d" % (PREFIX, counter[0])
-        created[net] = output
+        cache[net] = output
         connections = {driver_pin: output}
         for pin in sorted(library[master]["in"]):
             if pin in pins:
-                connections[pin] = copy(pins[pin], anchor)
+                connections[pin] = copy(pins[pin], anchor, exact)
         copies.append((instance, master, connections))
         return output
 
@@ -385,7 +406,7 @@ def main():
         anchor = place_of(name)
         if anchor is None and name in new_registers:
             anchor = None
-        source = copy(new.insts[name][1][pin], anchor)
+        source = copy(new.insts[name][1][pin], anchor, name in forced)
         rewired.append((name, pin, source))
 
     # DEAD CELLS
