@@ -586,7 +586,7 @@ plan (V1 to V8). The fixes are in ``doc/plan.rst`` (Release 1.3).
    * - V7
      - ``ID`` stays 0x5AEF0110, so software can't tell a metal-fixed part from 1.3.
      - minor
-     - Not taken: release 1.3 keeps the 1.1 netlist, and ``ID`` is folded into the AHB read
+     - Not taken: release 1.3 keeps the 1.1 ``ID``, which is folded into the AHB read
        logic. A later metal fix that changes function must change ``ID`` with spare gates in that
        logic or be told apart by the chip's own revision.
      - open, ``doc/integration.rst``
@@ -596,3 +596,46 @@ plan (V1 to V8). The fixes are in ``doc/plan.rst`` (Release 1.3).
      - minor
      - Corrected: 14 cells, the share of the standard-cell area, and the ties as built.
      - the spare check's counts and area
+
+Fixes ECO of release 1.1
+========================
+
+Three faults of the release 1.1 RTL were seen in simulation at ``CONTEXTS`` 4, 8 and 16, each
+with a failing case at the ports. The fixes are in ``doc/plan.rst`` (Fixes ECO of release 1.1),
+and each bench run below fails on the 1.1 RTL and passes on the patch (``runs/eco_fixes.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A decap packet of 66 segments with 20 inner bytes: the holdback keeps the 65 trailer-only
+       segments until the trailer check, the ingress stops at 64, and decap hangs. A short packet
+       filled that far hangs the same way.
+     - serious
+     - The holdback frees trailer-only entries as they are written.
+     - bench run ``decap_far_trailer`` (also inside ``decap_sweep``)
+   * - F2
+     - An encap packet of 65,451 bytes on an IPv6 NAT-T SA: ``Lout`` = 65,536 wraps to 0, the
+       packet leaves with code 0, the pacing count underflows and encap stops.
+     - serious
+     - Outer lengths past 16 bits; the packet is cut to ``Lin = 65,514 - H`` with ``LENGTH``
+       (interface, section 3).
+     - bench run ``encap_outer_length`` (also inside ``exceptions``)
+   * - F3
+     - A one-segment decap packet 32 cycles after a dropped stray segment is checked against an
+       undefined context, because the decap clock stops for the cycle of its context read.
+     - moderate
+     - The decap port register counts as inside a packet.
+     - bench run ``idle_edge`` (also inside ``idle_wake``)
+   * - F4
+     - ``ID`` stays 0x5AEF0110, so software can't tell release 1.1 from the fixes ECO.
+     - minor
+     - Not taken: the ECO adds no function. The chip's own revision must tell the parts apart.
+     - open, ``doc/integration.rst``
+

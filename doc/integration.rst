@@ -369,6 +369,29 @@ Figures that moved from 1.0 to 1.1, from the sign-off runs of each layout
 - The ECO changed the logic in front of ``ahb_hrdata[4]`` and ``ahb_irq`` and the loads of
   other gates, so the timing models of 1.0 do not stand for 1.1: use each release's own views.
 
+Fixes ECO of release 1.1
+------------------------
+
+The fixes ECO is a functional ECO on the routed release 1.1 layout for the first chip, with the
+same pins, outline, power grid, clocks, port budgets and bump model. It keeps three rules of the
+specification that releases 1.0 to 1.2 miss (``doc/interface.rst``, section 11):
+
+- A decap packet of any trailer length is forwarded with its trailer code. Before, a trailer that
+  reached 64 segments past the last inner byte, or a short packet filled that far, stopped the
+  decap direction until a core reset.
+- An encap packet whose outer length would pass 65,535 bytes is sent cut to ``Lin = 65,514 - H``
+  inner bytes, as a packet of 65,532 bytes with ``LENGTH``, its later segments dropped and counted
+  in ``ENC_DROPPED``. Before, it left with its length wrapped to 16 bits and code 0, and encap
+  then stopped taking packets.
+- A one-segment decap packet taken as the decap clock stops is checked against its context.
+
+``ID`` stays 0x5AEF0110, so software can't tell the ECO from release 1.1 by a register. The
+ECO's new registers join the scan chains after their neighbours, and the removed ones leave them:
+chains 5 to 8, 10 and 11 now hold 1,049, 1,050, 1,065, 1,053, 996 and 1,068 flops
+(``build/eco/fixes/scan_chains.tsv``). ``make views RELEASE=fixes`` writes its hand-off views into
+``build/flow/views-fixes/``. The logic in front of the changed registers was copied into the
+layout, so use the ECO's own views, not those of 1.1.
+
 Release 1.2: the square derivative
 ----------------------------------
 
@@ -432,8 +455,9 @@ Release 1.3: the square derivative with spare cells
 ---------------------------------------------------
 
 Release 1.3 replaces release 1.2 for the second chip, with the same abstract: the die, the core,
-every pin's shape, layer and position and the pin order are those of release 1.2, and the
-function, registers, ``ID`` 0x5AEF0110, modes, clocks and port budgets are release 1.1's. The
+every pin's shape, layer and position and the pin order are those of release 1.2, the function
+is the fixes ECO's (above), and registers, ``ID`` 0x5AEF0110, modes, clocks and port budgets are
+release 1.1's. The
 top keeps its placement of the block and its routing to it, and must read the 1.3 timing views,
 which replace 1.2's. What changed inside the block:
 
@@ -480,7 +504,9 @@ Figures
 ~~~~~~~
 
 The figures come from the sign-off run with ``--record`` and the own checks of the 1.3 layout
-(``runs/signoff_square13.rst``). The clock path from the pins to the latest flop at SS is 304.9 ps
+of 9fc781c (``runs/signoff_square13.rst``). The 1.3 layout with the fixes passed sign-off
+(``runs/signoff_fixes.rst``), but its own checks have not been run, so the figures below are
+not yet measured on it. The clock path from the pins to the latest flop at SS is 304.9 ps
 (high) and 320.4 ps (low), with 50.7 and 50.5 ps of skew (1.2: 301.5 and 318.9 ps). The worst
 drop at the bump shifts checked is 6.99 mV (1.00%) on VDD and 7.67 mV (1.10%) on VSS, so the
 block keeps its 1.5% a rail and leaves 0.90% on this layout within the 0.5% that the top budgets.

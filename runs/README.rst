@@ -227,6 +227,33 @@ was not reached or the figure was not taken.
      - 63 tracks (58 edges)
      - 0 router; sign-off drc passed
      - 54.65% final, 1,862 spare cells
+   * - eco-fixes trials
+     - fixes patch, first RTL, then the reworked RTL
+     - ECO on the routed 1.1 layout (``eco_fixes.rst``)
+     - -1,208.0, then -103.1 (new cells placed from small nets), then -7.3
+     - \-
+     - \-
+     - \-
+     - 0 router
+     - 1,726 then 570 cells copied
+   * - eco-fixes-e53bdbf
+     - fixes patch with the constant horizon steps
+     - ECO routed and filled; sign-off stopped at equivalence (``signoff_fixes.rst``)
+     - +2.3 (flow's report)
+     - 0
+     - +11.0 FF
+     - \-
+     - 0 router
+     - 7 registers differ from the synthesis, not signed off
+   * - square13-fixes
+     - fixes synthesis, square variant with spares and released pins
+     - routed, ECO, filled GDS; sign-off with ``--record`` (``signoff_fixes.rst``)
+     - +13.4 (flow's report), +17.3 at sign-off
+     - 0
+     - +4.2 at sign-off
+     - 58 tracks (56 edges)
+     - 0 router; sign-off drc passed
+     - 13,088 um2 of cells, 97,733 cells
 
 Records
 -------
@@ -268,3 +295,7 @@ Records
 - ``signoff_square13.rst``: the release 1.3 layout's sign-off run with ``--record``, its own
   checks, the released pins checks and the table of its figures beside release 1.2;
   ``units_square13.png`` is its picture.
+- ``eco_fixes.rst``: the fixes ECO on the release 1.1 layout, its trials and what failed;
+  ``eco_fixes.png`` is its picture (``make picture-eco-fixes``).
+- ``signoff_fixes.rst``: the sign-off run of release 1.3 laid out with the fixes, and the fixes
+  ECO's stopped sign-off runs; ``units_square13.png`` is now the picture of that 1.3 layout.

@@ -20,7 +20,11 @@ logic that fed only them. New cells are placed first from nets of up to 8 pins, 
 all (``ECO_PLACE_FANOUTS``). Release 1.1's ECO keeps its own settings, and its rebuilt DEF still
 equals the released one (sha256 b0d19b91b5...).
 
-.. list-table:: The patch (ECO layout built from the files of this record's commit)
+The figures below are of the layout before the registers of ``eco/fixes.force`` were copied
+whole. That layout failed sign-off's equivalence on 7 registers, and the layout with the list
+is not yet built and signed off (``runs/signoff_fixes.rst``).
+
+.. list-table:: The patch (the layout of DEF sha256 3dff485728f6..., before the chain mend below)
    :header-rows: 1
 
    * - Step
@@ -81,6 +85,15 @@ What failed on the way
 - That layout closed at -7.3 ps into ``output_horizon[11]``, through a compare, a minimum and a
   12-bit ripple of FAx1 cells that subtracted the correction. The horizon now takes one of four
   constant steps, formed side by side, with the same result, and the ECO closed at +9.7 ps.
+- The first sign-off run of that layout failed equivalence, with 125 of 16,414 registers whose
+  next states differed from the synthesis (``u_decap.u_holdback.meta_lo_q[1]``, the decap
+  realigner's ``stage_shift``, 50 bits of ``slot_header`` and more), and the mode-switch bench on
+  its netlist sent ``cry_out_tlen`` 108 for 364. Chaining a new register after its neighbour had
+  moved the neighbour's output inverter (``rebuffer5352``), which fed both the next scan input
+  and logic, onto the new register's output, so the logic read the new register. The chain step
+  now reconnects the scan input behind such a cell and moves only a buffer that feeds the chain
+  alone. Release 1.1's ECO met no such cell, which its equivalence pass shows, and its DEF is
+  unchanged.
 - The square derivative's first layout of the reworked RTL gave the figures of the layout before
   it. The flow's make read the netlist through its own database ``1_synth.odb``, which the
   Makefile did not clear with the later stages, so a new netlist left the old database in place.

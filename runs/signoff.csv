@@ -58,17 +58,17 @@ saki_efe_square,bench_full_end_ns,8159
 saki_efe_square,bench_full_start_ns,1007
 saki_efe_square,bench_idle_end_ns,10711
 saki_efe_square,bench_idle_start_ns,8512
-saki_efe_square,cell_area_um2,13056.6
+saki_efe_square,cell_area_um2,13087.7
 saki_efe_square,core_area_um2,46947.2
 saki_efe_square,die_area_um2,49317.3
 saki_efe_square,die_aspect,1.00122
 saki_efe_square,excepted_endpoints,4172
 saki_efe_square,exceptions,37
-saki_efe_square,hold_slack_ns,0.006803
+saki_efe_square,hold_slack_ns,0.004233
 saki_efe_square,max_delays_ns,20.35
 saki_efe_square,period_ns,1
-saki_efe_square,power_mw,115.177
-saki_efe_square,setup_slack_ns,0.023186
-saki_efe_square,synth_cells,71104
-saki_efe_square,timed_endpoints,143472
-saki_efe_square,wire_length_um,820040
+saki_efe_square,power_mw,115.24
+saki_efe_square,setup_slack_ns,0.01729
+saki_efe_square,synth_cells,70965
+saki_efe_square,timed_endpoints,143360
+saki_efe_square,wire_length_um,822603
