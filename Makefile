@@ -473,7 +473,8 @@ check-flow:
 	DEF=$(RESULTS)/3_3_place_gp.def SDC=$(SDC) $(OPENROAD) flow/check_flow.tcl
 
 check-floorplan:
-	DEF=$(or $(DEF),$(RESULTS)/3_5_place_dp.def) FLOORPLAN=$(LAYOUT_VARIANT) $(OPENROAD) scripts/check_floorplan.tcl
+	DEF=$(or $(DEF),$(RESULTS)/3_5_place_dp.def) FLOORPLAN=$(LAYOUT_VARIANT) NETLIST=$(LAYOUT_NETLIST) \
+	    $(OPENROAD) scripts/check_floorplan.tcl
 
 ci-flow: place-gp check-flow
 

@@ -14,11 +14,11 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set failures 0
 
-# FLOORPLAN=square holds the square derivative to its own outline, pin band and macro
-# orientations, and its settings and netlist.
+# FLOORPLAN=square holds the square derivative to its own outline, pin band, macro
+# orientations and settings; NETLIST names the synthesized netlist the layout was made from.
 set square [expr {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "square"}]
 set config [expr {$square ? "flow/square/config.mk" : "flow/config.mk"}]
-set netlist [expr {$square ? "build/eco/seq_exhausted/synth/saki_efe.v" : "build/flow/synth/saki_efe.v"}]
+set netlist $::env(NETLIST)
 set target_ratio [expr {$square ? 1.0 : 1.5}]
 set band_edges [expr {$square ? {0.42 0.78} : {0.3 0.7}}]
 
@@ -50,7 +50,7 @@ result outline [expr {abs($ratio - $target_ratio) < 0.005 * $target_ratio}] [for
     [um [$die dx]] [um [$die dy]] $ratio]
 
 source $root/scripts/synth_area.tcl
-lassign [synth_area $root/$netlist] synth_cells synth_macros
+lassign [synth_area [file normalize $netlist]] synth_cells synth_macros
 set start [expr {($synth_cells + $synth_macros) / $core_area}]
 # The square's core is rounded to sites and rows from 48%, so it may lie just above it.
 set start_ok [expr {$square ? abs($start - 0.48) <= 0.01 : $start > 0.47 && $start <= 0.48}]
