@@ -203,7 +203,7 @@ eco-synth: $(ECO_SYNTH)
 
 $(ECO_BUILD)/layout_inputs.sha: FORCE
 	$(call stamp,$(BASE_RESULTS)/6_final.odb $(ECO_SYNTH) scripts/eco_patch.py flow/eco_seq_exhausted.tcl flow/eco.tcl \
-	    flow/eco_electrical.tcl Makefile \
+	    flow/eco_electrical.tcl tools/eco_options.tcl Makefile \
 	    $(FLOW_BUILD)/scan_chains.tsv)
 
 eco-seq-exhausted: eco $(ECO_SYNTH)
@@ -212,14 +212,16 @@ eco-seq-exhausted: eco $(ECO_SYNTH)
 
 # The layout of an ECO: start results, ECO build folder, synthesis, ECO results, start
 # chain table, ECO reports, flow variant, the prefix of the new cells' names, the pin
-# counts of the nets that place the new cells (empty for the script's own) and the file of
-# registers whose logic is copied whole (empty for none).
+# counts of the nets that place the new cells (empty for the script's own), the file of
+# registers whose logic is copied whole (empty for none), the passes that move new cells
+# to the median of their nets (empty for none) and, if not empty, a first setup repair of
+# the new cells on the placement.
 define ECO_LAYOUT
 	mkdir -p $(2)/layout $(4)
 	rm -rf $(2)/repair1 $(2)/repair2 $(4)/6_* $(6) $(FLOW_BUILD)/orfs/logs/asap7/saki_efe/$(7)
 	ECO_PREFIX=$(8) $(if $(10),ECO_FORCE=$(10)) python3 scripts/eco_patch.py $(1)/6_final.v $(1)/6_final.def $(3) \
 	    $(2)/layout/patch.tcl $(2)/layout/patch.rpt $(ECO_LIBS)
-	ECO_PREFIX=$(8) $(if $(9),ECO_PLACE_FANOUTS="$(9)") ECO_INPUT=$(1)/6_final.odb ECO_PATCH=$(2)/layout/patch.tcl ECO_WORK=$(2)/layout \
+	ECO_PREFIX=$(8) $(if $(9),ECO_PLACE_FANOUTS="$(9)") $(if $(11),ECO_PLACE_REFINE=$(11)) ECO_INPUT=$(1)/6_final.odb ECO_PATCH=$(2)/layout/patch.tcl ECO_WORK=$(2)/layout \
 	    ECO_OUTPUT=$(2)/layout/patched.odb CHAIN_TABLE_IN=$(5) CHAIN_TABLE_OUT=$(2)/scan_chains.tsv \
 	    $(PNR) flow/eco_seq_exhausted.tcl > $(2)/layout/patch.log 2>&1 || (tail -20 $(2)/layout/patch.log; exit 1)
 	grep "^$(8):" $(2)/layout/patch.log
@@ -228,6 +230,7 @@ define ECO_LAYOUT
 	    mkdir -p $$work; \
 	    input=$$([ $$pass = 1 ] && echo $(2)/layout/patched.odb || echo $(2)/repair1/routed.odb); \
 	    output=$$work/routed.odb; \
+	    ECO_PLACED_REPAIR=$$([ $$pass = 1 ] && echo $(if $(12),$(8))) \
 	    ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_WORK=$$work SESSION_EXE=$(PNR_EXE) THREADS=$(LAYOUT_THREADS) \
 	        $(PNR) flow/eco.tcl > $$work/eco.log 2>&1 || { tail -20 $$work/eco.log; exit 1; }; \
 	    grep "^eco:" $$work/eco.log; \
@@ -325,14 +328,14 @@ fixes-synth: $(FIX_SYNTH)
 
 $(FIX_BUILD)/layout_inputs.sha: FORCE
 	$(call stamp,$(ECO_RESULTS)/6_final.odb $(FIX_SYNTH) scripts/eco_patch.py flow/eco_seq_exhausted.tcl flow/eco.tcl \
-	    flow/eco_electrical.tcl Makefile $(ECO_BUILD)/scan_chains.tsv eco/$(FIX_NAME).force)
+	    flow/eco_electrical.tcl tools/eco_options.tcl Makefile $(ECO_BUILD)/scan_chains.tsv eco/$(FIX_NAME).force)
 
 eco-fixes: eco-seq-exhausted $(FIX_SYNTH)
 	$(MAKE) --no-print-directory $(FIX_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory $(FIX_FOLDERS) $(FIX_REPORTS)/6_final_timing.txt
 
 $(FIX_RESULTS)/6_1_fill.odb: $(FIX_BUILD)/layout_inputs.sha
-	$(call ECO_LAYOUT,$(ECO_RESULTS),$(FIX_BUILD),$(FIX_SYNTH),$(FIX_RESULTS),$(ECO_BUILD)/scan_chains.tsv,$(FIX_REPORTS),$(FIX_NAME),eco_fix,8 40 100000,eco/$(FIX_NAME).force)
+	$(call ECO_LAYOUT,$(ECO_RESULTS),$(FIX_BUILD),$(FIX_SYNTH),$(FIX_RESULTS),$(ECO_BUILD)/scan_chains.tsv,$(FIX_REPORTS),$(FIX_NAME),eco_fix,8 40 100000,eco/$(FIX_NAME).force,10,placed)
 
 $(FIX_RESULTS)/6_final.def: $(FIX_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(FIX_NAME) -o $(abspath $(FIX_RESULTS))/6_1_fill.odb -o $(abspath $(FIX_RESULTS))/6_1_fill.sdc \

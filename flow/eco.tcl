@@ -11,6 +11,8 @@ set setup_floor 5
 # Setup repair times the wires from the placement, which reads about 10 ps better here
 # than extraction, so it aims further.
 set setup_margin 15
+# The placed session aims further still, for the detours of the new nets' routes.
+set placed_margin 25
 
 proc read_corner_libs {corners} {
     global lib_dir
@@ -198,12 +200,19 @@ proc count_cells {block} {
 # SESSIONS
 # The SDC holds one mode, so each mode is repaired in a session of its own, in turn
 # on the database of the one before. The clock skew is judged at SS alone, as the
-# skew check does.
+# skew check does. ECO_PLACED_REPAIR names the prefix of the patch's new cells: a session
+# after the skew session then repairs setup in mode high on wires estimated from the
+# placement, changing those cells alone. The patch's new nets have no wires yet, so the
+# later sessions, which extract, read them as zero length.
 if {![info exists ::env(ECO_STEP)]} {
     set executable [expr {[info exists ::env(SESSION_EXE)] ? $::env(SESSION_EXE) : "openroad"}]
     file mkdir $work
     set input $::env(ECO_INPUT)
-    foreach step {skew setup high shift capture low} {
+    set steps {skew setup high shift capture low}
+    if {[info exists ::env(ECO_PLACED_REPAIR)] && $::env(ECO_PLACED_REPAIR) ne ""} {
+        set steps [linsert $steps 1 placed]
+    }
+    foreach step $steps {
         set ::env(ECO_STEP) $step
         set ::env(ECO_IN) $input
         set ::env(ECO_OUT) $work/eco_$step.odb
@@ -223,7 +232,7 @@ if {![info exists ::env(ECO_STEP)]} {
     read_db $input
     set block [ord::get_db_block]
     set cleared 0
-    foreach step {skew setup high shift capture low} {
+    foreach step $steps {
         foreach name [split [read -nonewline [open $work/eco_$step.nets]] "\n"] {
             set net [$block findNet $name]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -253,8 +262,8 @@ if {![info exists ::env(ECO_STEP)]} {
 
 # ONE SESSION
 set step $::env(ECO_STEP)
-set mode [expr {$step in {skew setup} ? "high" : $step}]
-set corners [expr {$step eq "skew" ? "slow" : "slow fast"}]
+set mode [expr {$step in {skew placed setup} ? "high" : $step}]
+set corners [expr {$step in {skew placed} ? "slow" : "slow fast"}]
 read_corner_libs $corners
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
@@ -277,7 +286,12 @@ if {$step eq "skew"} {
     remove_fillers
 }
 set before [snapshot $block]
-extract [file rootname $::env(ECO_OUT)].spef $corners
+if {$step eq "placed"} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    extract [file rootname $::env(ECO_OUT)].spef $corners
+}
 
 # HB cells are barred in the flow but serve here as hold delays.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
@@ -341,7 +355,20 @@ if {$step eq "skew"} {
     set_false_path -to [get_ports {fab_clk cry_clk}]
     puts [format "eco: %s session in mode %s, setup %.1f ps hold %.1f ps before repair" $step $mode \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-    if {$step eq "setup"} {
+    if {$step eq "placed"} {
+        # The other cells are locked too, since the repair places its buffers itself.
+        set_dont_touch [get_cells *]
+        unset_dont_touch [get_cells $::env(ECO_PLACED_REPAIR)_*]
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![string match $::env(ECO_PLACED_REPAIR)_* [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        repair_timing -setup -setup_margin $placed_margin {*}$::eco_placed_repair_options -skip_buffer_removal
+        puts [format "eco: %s session, setup %.1f ps after repair" $step [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    } elseif {$step eq "setup"} {
         repair_timing -setup -setup_margin $setup_margin {*}$::eco_setup_repair_options -skip_buffer_removal
     } else {
         repair_hold $hold_margin $setup_floor
@@ -352,6 +379,11 @@ if {$step eq "skew"} {
 
 # LEGALIZATION
 legalize $block $before
+if {$step eq "placed"} {
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
 set touched [touched_nets $block $before]
 set out [open [file rootname $::env(ECO_OUT)].nets w]
 puts $out [join $touched "\n"]

@@ -105,6 +105,55 @@ if {[dict size $placed] != $new_cells} {
     error "${::prefix}: [expr {$new_cells - [dict size $placed]}] new cells have no placed neighbour"
 }
 
+# ECO_PLACE_REFINE passes (none unless given) then move each new cell to the median of
+# its nets, each net counted once at the centre of its other pins. A gate between one far
+# source and several near ends then stands by the near ends, so that the long wire is a
+# single net rather than two legs through the gate.
+set refine_passes [expr {[info exists ::env(ECO_PLACE_REFINE)] ? $::env(ECO_PLACE_REFINE) : 0}]
+proc median {values} {
+    set values [lsort -real $values]
+    set n [llength $values]
+    set mid [expr {$n / 2}]
+    if {$n % 2} {
+        return [lindex $values $mid]
+    }
+    return [expr {([lindex $values [expr {$mid - 1}]] + [lindex $values $mid]) / 2.0}]
+}
+for {set pass 0} {$pass < $refine_passes} {incr pass} {
+    set moved 0
+    foreach inst $patch_new_cells {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set sx 0.0
+            set sy 0.0
+            set count 0
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst} continue
+                lassign [location $cell] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                incr count
+            }
+            if {$count == 0} continue
+            lappend xs [expr {$sx / $count}]
+            lappend ys [expr {$sy / $count}]
+        }
+        if {[llength $xs] == 0} continue
+        set x [expr {round([median $xs])}]
+        set y [expr {round([median $ys])}]
+        lassign [$inst getLocation] old_x old_y
+        if {$x != $old_x || $y != $old_y} {
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+    puts "${::prefix}: placement refinement pass [expr {$pass + 1}], $moved new cells moved"
+}
+
 # CLOCK, SCAN ENABLE AND CHAIN
 # A new register joins the nearest scan register of its unit: it takes the same clock
 # leaf and scan enable, and follows it in its chain.

@@ -25,15 +25,16 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the fixes are a functional ECO on the signed-off release 1.1 layout, which the top has already placed"
 
 # ECO GOALS
-# What the patch needs (runs/eco_fixes.rst): 55 new registers and 620 cells copied from the
-# synthesis of the patched RTL, 11 buffers on nets with many new loads, and the repair cells
-# of the timing and slew steps, 687 cells in all, with about 6% of room for a further
-# repair. No start cell may move, since placement is frozen. The patch touches 1,992 nets,
-# and the frozen check of the ECO layout counted 2,083 nets with changed wires; the bound
+# What the patch needs (runs/eco_fixes.rst): 55 new registers and the logic copied from the
+# synthesis of the patched RTL (947 cells, the whole input logic of the registers in
+# eco/fixes.force among them), 11 buffers on nets with many new loads, and the cells of the
+# setup repair of that logic on the placement, 1,354 cells in all by the frozen check of the
+# ECO layout; the bound leaves about 6% for a further repair. No start cell may move, since
+# placement is frozen. The frozen check counted 3,182 nets with changed wires; the bound
 # leaves about 6% above that.
 [[goal]]
 figure = "cells_added"
-max = 730
+max = 1440
 
 [[goal]]
 figure = "cells_moved"
@@ -41,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2200
+max = 3380
 
 # MODES
 [[mode]]
