@@ -429,8 +429,8 @@ released-pins-file:
 # RELEASE=1.1 writes the views of the ECO's layout, RELEASE=fixes those of the fixes ECO's
 # and RELEASE=1.3 those of the square derivative, each into a folder of its own.
 RELEASE ?= 1.0
-VIEW_RESULTS = $(if $(filter 1.1,$(RELEASE)),$(ECO_RESULTS),$(if $(filter fixes,$(RELEASE)),$(FIX_RESULTS),\
-    $(if $(filter 1.3,$(RELEASE)),$(SQUARE_RESULTS),$(RESULTS))))
+VIEW_RESULTS = $(strip $(if $(filter 1.1,$(RELEASE)),$(ECO_RESULTS),$(if $(filter fixes,$(RELEASE)),$(FIX_RESULTS),\
+    $(if $(filter 1.3,$(RELEASE)),$(SQUARE_RESULTS),$(RESULTS)))))
 VIEWS_DIR = $(FLOW_BUILD)/views$(if $(filter 1.1 fixes 1.3,$(RELEASE)),-$(RELEASE))
 VIEW_MODES = high low shift capture
 TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(mode):sdc $(mode):slow $(mode):fast)
