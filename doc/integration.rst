@@ -387,9 +387,10 @@ specification that releases 1.0 to 1.2 miss (``doc/interface.rst``, section 11):
 
 ``ID`` stays 0x5AEF0110, so software can't tell the ECO from release 1.1 by a register. The
 ECO's new registers join the scan chains after their neighbours, and the removed ones leave them:
-chains 5 to 8, 10 and 11 now hold 1,049, 1,050, 1,065, 1,053, 996 and 1,068 flops
+chains 6, 7, 8, 10 and 11 now hold 1,052, 1,063, 1,054, 993 and 1,071 flops
 (``build/eco/fixes/scan_chains.tsv``). ``make views RELEASE=fixes`` writes its hand-off views into
-``build/flow/views-fixes/``. The logic in front of the changed registers was copied into the
+``build/flow/views-fixes/``; on the signed-off ECO layout each SDC and Liberty model was read back
+with no warning or error (``runs/signoff_fixes.rst``). The logic in front of the changed registers was copied into the
 layout, so use the ECO's own views, not those of 1.1.
 
 Release 1.2: the square derivative
@@ -504,13 +505,12 @@ Figures
 ~~~~~~~
 
 The figures come from the sign-off run with ``--record`` and the own checks of the 1.3 layout
-of 9fc781c (``runs/signoff_square13.rst``). The 1.3 layout with the fixes passed sign-off
-(``runs/signoff_fixes.rst``), but its own checks have not been run, so the figures below are
-not yet measured on it. The clock path from the pins to the latest flop at SS is 304.9 ps
-(high) and 320.4 ps (low), with 50.7 and 50.5 ps of skew (1.2: 301.5 and 318.9 ps). The worst
-drop at the bump shifts checked is 6.99 mV (1.00%) on VDD and 7.67 mV (1.10%) on VSS, so the
-block keeps its 1.5% a rail and leaves 0.90% on this layout within the 0.5% that the top budgets.
-The idle ratio is 6.01% and the SLVT share of the design's cells 8.22%. The scan chains keep their
+with the fixes (final DEF sha256 963b7544fd29..., ``runs/signoff_fixes.rst``). The clock path
+from the pins to the latest flop at SS is 310.6 ps (high) and 327.1 ps (low), with 48.8 and
+48.6 ps of skew (1.2: 301.5 and 318.9 ps). The worst drop at the bump shifts checked is 7.32 mV
+(1.05%) on VDD and 7.10 mV (1.01%) on VSS, so the block keeps its 1.5% a rail and leaves 0.95% of
+the 2% limit on this layout, within which the top budgets 0.5%. The idle ratio is 5.95% and the
+SLVT share of the design's cells 8.21%. The scan chains keep their
 count, ports and order rules, and the spare flops are on none of them. ``make views RELEASE=1.3``
-writes the 1.3 views into ``build/flow/views-1.3/``; they have not been written and read back for
-this record, and will be with the release run.
+writes the 1.3 views into ``build/flow/views-1.3/``. On this layout each of the four SDCs and
+eight Liberty models was read back with no warning or error (``runs/signoff_fixes.rst``).

@@ -983,8 +983,12 @@ The ECO is made as release 1.1's was, on the routed release 1.1 database (``make
 the patched RTL is synthesized, and the changed logic is copied into the layout with new cells
 named ``eco_fix_*``. Registers that the patched RTL no longer has, such as the holdback's and the
 parser's last-index fields, are taken out of their scan chains and removed with the logic that fed
-only them. The configuration ``signoff/saki_efe_fixes.toml`` has the same limits, a ``[frozen]``
-table whose start is the routed release 1.1 layout, and the ECO's own targets.
+only them. The registers listed in ``eco/fixes.force``, whose change rests on rare values
+(the length saturation and the new pacing terms), get the whole logic in front of them copied.
+New cells are placed by their nets and repaired for setup on the placement, on their own, before
+the first routing, since the copied logic comes from a netlist sized without wires. The
+configuration ``signoff/saki_efe_fixes.toml`` has the same limits, a ``[frozen]`` table whose
+start is the routed release 1.1 layout, and the ECO's own targets.
 
 Release 1.2: the square derivative
 ==================================

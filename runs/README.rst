@@ -245,9 +245,27 @@ was not reached or the figure was not taken.
      - \-
      - 0 router
      - 7 registers differ from the synthesis, not signed off
+   * - eco-fixes-f2d207c
+     - fixes patch with ``eco/fixes.force``, new cells placed as before
+     - ECO routed and filled (``eco_fixes.rst``)
+     - -281.7 (flow's report), copied logic unsized and 70 um apart
+     - \-
+     - +11.0 FF
+     - \-
+     - 0 router
+     - not signed off
+   * - eco-fixes-2493a9f
+     - as above, new cells at the median of their nets and repaired on the placement
+     - ECO routed and filled; sign-off with ``--record`` and own checks (``signoff_fixes.rst``)
+     - +10.6 (flow's report), +13.8 at sign-off
+     - 0
+     - +11.0 at sign-off
+     - \-
+     - 0 router; sign-off drc passed
+     - 1,354 cells added, 0 moved, 3,182 nets rerouted
    * - square13-fixes
      - fixes synthesis, square variant with spares and released pins
-     - routed, ECO, filled GDS; sign-off with ``--record`` (``signoff_fixes.rst``)
+     - routed, ECO, filled GDS; sign-off with ``--record``, own checks and views (``signoff_fixes.rst``)
      - +13.4 (flow's report), +17.3 at sign-off
      - 0
      - +4.2 at sign-off
@@ -297,5 +315,6 @@ Records
   ``units_square13.png`` is its picture.
 - ``eco_fixes.rst``: the fixes ECO on the release 1.1 layout, its trials and what failed;
   ``eco_fixes.png`` is its picture (``make picture-eco-fixes``).
-- ``signoff_fixes.rst``: the sign-off run of release 1.3 laid out with the fixes, and the fixes
-  ECO's stopped sign-off runs; ``units_square13.png`` is now the picture of that 1.3 layout.
+- ``signoff_fixes.rst``: the sign-off runs, own checks and views of release 1.3 laid out with the
+  fixes and of the fixes ECO, and the fixes ECO's earlier runs that did not pass;
+  ``units_square13.png`` is now the picture of that 1.3 layout.

@@ -14,48 +14,66 @@ How the ECO is made
 ``make eco-fixes`` applies ``eco/seq_exhausted.patch`` and then ``eco/fixes.patch`` to a copy of
 the frozen sources, synthesizes the patched RTL, and runs release 1.1's ECO steps on the routed
 1.1 database (``runs/eco_seq_exhausted.rst``): the netlist comparison, the patch with new cells
-named ``eco_fix_*``, two timing passes and the slew step. Two steps are new for this ECO. Scan
-registers that the patched RTL no longer has are taken out of their chains and removed with the
-logic that fed only them. New cells are placed first from nets of up to 8 pins, then 40, then
-all (``ECO_PLACE_FANOUTS``). Release 1.1's ECO keeps its own settings, and its rebuilt DEF still
-equals the released one (sha256 b0d19b91b5...).
+named ``eco_fix_*``, two timing passes and the slew step. Steps that are new for this ECO:
 
-The figures below are of the layout before the registers of ``eco/fixes.force`` were copied
-whole. That layout failed sign-off's equivalence on 7 registers, and the layout with the list
-is not yet built and signed off (``runs/signoff_fixes.rst``).
+- Scan registers that the patched RTL no longer has are taken out of their chains and removed
+  with the logic that fed only them.
+- The registers listed in ``eco/fixes.force`` get the whole logic in front of them copied from
+  the synthesis, without reusing 1.1 cells of the same signature.
+- New cells are placed first from nets of up to 8 pins, then 40, then all
+  (``ECO_PLACE_FANOUTS``), and then moved in 10 passes to the median of their nets, each net
+  counted once at the centre of its other pins (``ECO_PLACE_REFINE``).
+- Before the first routing, a session repairs setup in mode high on wires estimated from the
+  placement, on the new cells alone, with every 1.1 cell locked (``ECO_PLACED_REPAIR``). The
+  later sessions extract the routed wires and read the new, still open nets as zero length.
 
-.. list-table:: The patch (the layout of DEF sha256 3dff485728f6..., before the chain mend below)
+Release 1.1's ECO keeps its own settings, and its rebuilt DEF still equals the released one
+(sha256 b0d19b91b5...).
+
+.. list-table:: The ECO (final DEF sha256 2493a9fcbc55..., commit 8ba9550's files)
    :header-rows: 1
 
    * - Step
      - Result
    * - Inputs whose next state changed
-     - 183: ``length_outer`` (52), ``length_over``, ``length_top``, ``fill_*`` and ``length_base``
+     - 190: ``length_outer``, ``length_over``, ``length_top``, ``fill_*`` and ``length_base``
        of ``hdr_builder``; ``output_horizon``, ``output_backlog``, ``seg_left``, ``last_count``,
-       ``context_pad``, ``context_length_error`` and the new ``cut*`` and ``pace_short`` of
-       ``enc_ingress``; ``end_entry_q`` (28), ``pop_q``, ``issue_q`` and ``arrive_q`` of the
-       holdback; the decap idle count, its clock enable and ``busy_o``
+       ``context_pad``, ``context_length_error``, ``tready_q``, ``first_possible_q`` and the new
+       ``cut*`` and ``pace_short`` of ``enc_ingress``; ``end_entry_q`` (28), ``pop_q``,
+       ``issue_q`` and ``arrive_q`` of the holdback; the decap idle count, ``drained_q``, its
+       clock enable and ``busy_o``
    * - New registers
      - 55
    * - Registers removed
      - 69: the holdback's ``last_index_q`` (40) and ``meta_last_index_q`` (10), the parser's
        ``desc_last_index_o`` (10), 8 bits of ``length_base`` and the old ``fill_short``
    * - Cells copied, 1.1 cells removed
-     - 620 and 629 (the 69 registers among them)
+     - 947 and 824 (the 69 registers among them); 1,002 cells added by the patch with the new
+       registers
    * - Buffers on nets with many new loads
      - 11
    * - Nets touched by the patch
-     - 1,992, of which 632 lost their wires
+     - 2,630, of which 743 lost their wires
+   * - Setup repair on the placement (new cells alone)
+     - high SS setup -310.9 ps before repair (``output_backlog[11]``), +7.4 ps after; 299
+       buffers, 748 new cells resized, 87 cones rebuilt; 1,236 nets to route
    * - First timing pass
-     - high SS setup -85.5 ps before repair, 18.1 ps after; routed with no marker
+     - high SS setup +31.7 ps before repair, new nets still open; routed with no marker
    * - Second timing pass
-     - high SS setup -167.4 ps on the extracted wires before repair, 9.9 ps after; 111 nets
-       routed again, no marker
+     - high SS setup +10.6 ps on the extracted wires, nothing to repair; hold +11.2 ps; no
+       marker
    * - Slew and capacitance
-     - 36 pins over their limits, 13 nets routed again, none left
+     - no pin over its limit
    * - Final report (extracted)
-     - setup +9.7 ps (high, SS), hold +11.0 ps (FF); cells added 687, removed 629, resized 12,
-       moved 0, nets rerouted 2,083 (sign-off's frozen check)
+     - setup +10.6 ps (high, SS), hold +11.2 ps (FF); cells added 1,354, removed 824, resized
+       0, moved 0, nets rerouted 3,182 (sign-off's frozen check, ``make eco-fixes-frozen``
+       first)
+   * - Scan chains
+     - chains 6, 7, 8, 10 and 11 hold 1,052, 1,063, 1,054, 993 and 1,071 flops
+
+``runs/eco_fixes.png`` is the ECO layout with the 819 cells named ``eco_fix_*`` in red: the
+encap ingress and header builder at the west edge beside and below T0, and the holdback's control
+below the holdback banks.
 
 What failed on the way
 ----------------------
@@ -98,3 +116,25 @@ What failed on the way
   it. The flow's make read the netlist through its own database ``1_synth.odb``, which the
   Makefile did not clear with the later stages, so a new netlist left the old database in place.
   The rule now clears it, and the 1.3 layout was built again.
+- The first layout with ``eco/fixes.force`` (final DEF sha256 f2d207ca188d...) closed at
+  -281.7 ps (flow report, high SS) from ``fab_in_tvalid`` into the copied logic of ``tready_q``::
+
+      Startpoint: fab_in_tvalid (input port clocked by fab_clk)
+      Endpoint: u_encap.u_enc_ingress.tready_q$_DFF_P_
+       162.0 1122.0 v eco_fix_810/SN (FAx1_ASAP7_75t_R)
+       101.6 1223.7 ^ eco_fix_831/Y (NAND2x1_ASAP7_75t_L)
+       102.6 1326.2 ^ eco_fix_822/Y (OA331x1_ASAP7_75t_L)
+        -281.7   slack (VIOLATED)
+
+  The copied logic is the synthesis netlist, never sized for wires, and some of its gates stood
+  far off: ``eco_fix_848`` (AND2) at (95.5, 169.3) um, half way between its one source near
+  (165, 160) um and its driver and loads near (27 to 31, 178) um, so the critical path crossed
+  70 um twice. The first pass read the new nets as open (zero length) and saw nothing; the
+  second pass read -645.0 ps and its repair, limited to a few cells, set that endpoint apart and
+  left it. New cells are now moved to the median of their nets, which put the AND2 beside its
+  loads, and the copied logic is repaired on the placement before the first routing. A timing
+  session on the patch's output alone (placement estimate, high SS; not kept in the tree) gave
+  -640.0 ps for the old placement and -310.9 ps after the median passes.
+- The first layout with that repair failed sign-off's frozen placement check: the repair placed
+  its own buffers and shifted 40 release 1.1 cells by fractions of a micron. Every 1.1 cell is
+  now locked in that session, and a rerun of the session moved or resized none of them.

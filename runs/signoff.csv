@@ -23,6 +23,30 @@ saki_efe,setup_slack_ns,0.019711
 saki_efe,synth_cells,71778
 saki_efe,timed_endpoints,143416
 saki_efe,wire_length_um,855370
+saki_efe_fixes,bench_decap_last_latency,9
+saki_efe_fixes,bench_decap_rate_256_pct,100
+saki_efe_fixes,bench_decap_rate_512_pct,100
+saki_efe_fixes,bench_encap_cycles_1500,25
+saki_efe_fixes,bench_encap_first_latency,10
+saki_efe_fixes,bench_encap_rate_256_pct,100
+saki_efe_fixes,bench_encap_rate_512_pct,100
+saki_efe_fixes,bench_full_end_ns,8159
+saki_efe_fixes,bench_full_start_ns,1007
+saki_efe_fixes,bench_idle_end_ns,10711
+saki_efe_fixes,bench_idle_start_ns,8512
+saki_efe_fixes,cell_area_um2,12942.4
+saki_efe_fixes,core_area_um2,47057.2
+saki_efe_fixes,die_area_um2,49380.7
+saki_efe_fixes,excepted_endpoints,4172
+saki_efe_fixes,exceptions,37
+saki_efe_fixes,hold_slack_ns,0.011038
+saki_efe_fixes,max_delays_ns,20.35
+saki_efe_fixes,period_ns,1
+saki_efe_fixes,power_mw,115.063
+saki_efe_fixes,setup_slack_ns,0.013824
+saki_efe_fixes,synth_cells,70965
+saki_efe_fixes,timed_endpoints,143360
+saki_efe_fixes,wire_length_um,869607
 saki_efe_seq_exhausted,bench_decap_last_latency,9
 saki_efe_seq_exhausted,bench_decap_rate_256_pct,100
 saki_efe_seq_exhausted,bench_decap_rate_512_pct,100
