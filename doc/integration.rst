@@ -201,9 +201,10 @@ The block comes out of power-on in low mode on ``pll_b``. Software switches mode
 Both ingress ports close at their next packet boundary, and the packets already taken are sent
 out on the old clock. This drain has no time limit and waits for the neighbours to take the
 outputs. Once both paths hold no packet and 8 core cycles have passed since the ingress closed
-(a long packet's dropped tail may still be taken in them), the mux changes its select. If the new clock's enable does not come back within 64 ``clk_fab``
-cycles (160 ns), the select returns to the old clock and ``FAILED`` is set. This is what a 200G
-part, whose ``pll_a`` is off, does when software asks for high mode.
+(a long packet's dropped tail may still be taken in them), the mux changes its select. If the
+new clock's enable does not come back within 64 ``clk_fab`` cycles (160 ns), the select returns
+to the old clock and ``FAILED`` is set. This is what a 200G part, whose ``pll_a`` is off, does
+when software asks for high mode.
 
 While a switch runs:
 

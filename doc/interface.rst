@@ -1109,8 +1109,9 @@ Fab reset during an SA load
 
 The load is applied whole or not at all. An ``SA_CMD`` write whose address phase is sampled at
 ``f0`` or earlier (section 8) starts the load, and the load then commits whole with the staged
-record, which the reset does not touch. One sampled at ``f1`` or later starts nothing. Whether ``LOAD_DONE`` is set for a load whose ``BUSY`` falls during the reset or in the
-two cycles after it is free. ``SA_STATUS.BUSY`` is exact.
+record, which the reset does not touch. One sampled at ``f1`` or later starts nothing. Whether
+``LOAD_DONE`` is set for a load whose ``BUSY`` falls during the reset or in the two cycles after
+it is free. ``SA_STATUS.BUSY`` is exact.
 
 A core-domain interrupt cause that is pending at a fab reset sets its bit after release. One that
 the fab side had taken just before the reset may set it again.
