@@ -944,14 +944,13 @@ Holdback and long trailers
 
 A decap packet may carry far more trailer than inner packet, since ESP allows padding for traffic
 flow confidentiality between the payload and the pad (*IP Encapsulating Security Payload (ESP)*,
-sections 2.4 and 2.7). The holdback therefore writes a packet's segments only up to the one that
-holds the last inner byte. That segment's index comes with the parser's descriptor, and the write
-of each later segment is decided from a register set in the cycle before it, so the write path
-gains one gate. The few trailer segments written before the descriptor arrives are dropped when
-the trailer check frees the packet. The check reads the segment stream itself and needs none of
-them. Because a packet no longer fills a known number of entries, the holdback keeps for each
-context the entry after its last written segment, where the next packet starts. A trailer of any
-length then passes, and the ingress's zero fill of a short packet does too.
+sections 2.4 and 2.7). The holdback writes every segment. While the beat with the last inner byte
+waits for the trailer check, the free pointer follows the entry after the packet's latest segment,
+so the trailer-only segments are freed as they are written. The check reads the segment stream
+itself and needs none of them. Because a packet no longer fills a known number of entries, the
+holdback keeps for each context the entry after its last written segment, where the next packet
+starts. A trailer of any length then passes, and the ingress's zero fill of a short packet does
+too.
 
 Outer length past 16 bits
 -------------------------
