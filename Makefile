@@ -23,7 +23,7 @@ export FLOW_HOME
 .PHONY: eco-source eco-synth eco-seq-exhausted eco-timing eco-skew eco-loop eco-frozen picture-eco \
         eco-bench-random eco-mutants fixes-source fixes-synth eco-fixes eco-fixes-frozen eco-fixes-force eco-fixes-skew picture-eco-fixes
 .PHONY: all synth synth-units floorplan place-gp place-dp place cts grt route final eco gds views clock-skew bump-sources \
-        ci-flow check-flow check-floorplan picture picture-units equiv ci clean-flow ir-offset bench-random
+        ci-flow check-flow check-floorplan picture picture-units equiv ci clean-flow ir-offset bench-random bench-rate-sweep
 
 all: place
 
@@ -504,6 +504,12 @@ equiv: place-gp
 bench-random:
 	$(BENCH_RANDOM)
 
+# The encap rate sweep on the fixes' sources at CONTEXTS 4, 8 and 16 (interface section 2,
+# rates table): every inner length from 256 bytes (512 at CONTEXTS 4) to 600 in each outer
+# format. It is not a sign-off run, for its length.
+bench-rate-sweep: fixes-source
+	$(BENCH_SWEEP)
+
 # CI
 # The square derivative's placement runs in the background from the start, beside the
 # bench and the 1.0 flow, and its checks follow theirs.
@@ -514,6 +520,7 @@ ci:
 	( $(MAKE) square-place-dp > build/ci-square.log 2>&1; echo $$? > build/ci-square.status ) &
 	signoff run signoff/saki_efe_seq_exhausted.toml -j $(THREADS) --only design,bench --out build/signoff-bench-$(ECO_NAME)
 	signoff run signoff/saki_efe_$(FIX_NAME).toml -j $(THREADS) --only design,bench --out build/signoff-bench-$(FIX_NAME)
+	$(MAKE) bench-rate-sweep
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) place-dp

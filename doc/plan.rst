@@ -959,12 +959,13 @@ The header builder forms each format's outer length in 15-bit words. A length pa
 at 65,532, the length of the packet cut to ``Lin = 65,514 - H`` with no pad, and the builder tells
 the ingress the cut: the bytes in the last inner segment, and one segment fewer where the cut
 length needs 1,023 segments and the declared one 1,024 (every format but IPv4 without NAT-T). The
-builder answers two cycles after the first segment, and such a packet has at least 1,023
-segments, so the ingress always cuts the packet that is still arriving. The declared length rule
-then drops and counts the segments past the cut, or fills a short packet up to it. The pacing
-count takes off the real difference between the output segments assumed at acceptance and those
-sent, up to two segments. It is formed for all four formats ahead of the format select, which
-comes late from the template memory.
+builder answers two cycles after the first segment, and such a packet has at least 1,023 segments,
+so the ingress always cuts the packet that is still arriving. The declared length rule then drops
+and counts the segments past the cut, or fills a short packet up to it. The pacing count takes off
+the real difference between the output segments assumed at acceptance and those sent, up to two
+segments. It is formed for all four formats ahead of the format select, which comes late from the
+template memory. The builder gives it a cycle ahead of its header, and the ingress registers it, so
+that the count takes it off in the cycle the header comes and the path stays at full segment rate.
 
 Idle edge
 ---------
