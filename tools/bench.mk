@@ -59,7 +59,7 @@ for contexts in $(SWEEP_CONTEXTS); do \
     { cat $$dir/cells.f; echo +incdir+$(SWEEP_ROOT)/tb; echo $$dir/rtl/saki_pkg.sv; \
       ls $$dir/rtl/*.sv | grep -v '/saki_pkg\.sv$$'; printf '%s\n' $(SWEEP_FILES); } > $$dir/files.f; \
     poppy sim --threads 1 --seed 1 --timescale 1ns/1ps -f $$dir/files.f --top saki_efe_tb \
-        +test=encap_rate_sweep +period_ns=1 > $$log 2>&1; \
+        +test=encap_rate_sweep +contexts=$$contexts +period_ns=1 > $$log 2>&1; \
     code=$$?; \
     if [ $$code -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log; then \
         echo "bench-rate-sweep CONTEXTS $$contexts: pass ($$(grep -h '^\[encap_rate_sweep\] rate sweep' $$log))"; \
