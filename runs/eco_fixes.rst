@@ -30,48 +30,49 @@ named ``eco_fix_*``, two timing passes and the slew step. Steps that are new for
 Release 1.1's ECO keeps its own settings, and its rebuilt DEF still equals the released one
 (sha256 b0d19b91b5...).
 
-.. list-table:: The ECO (final DEF sha256 2493a9fcbc55..., commit 8ba9550's files)
+.. list-table:: The ECO (final DEF sha256 fbf57c0cfd02..., commit 9d7e63f's files)
    :header-rows: 1
 
    * - Step
      - Result
    * - Inputs whose next state changed
-     - 190: ``length_outer``, ``length_over``, ``length_top``, ``fill_*`` and ``length_base``
-       of ``hdr_builder``; ``output_horizon``, ``output_backlog``, ``seg_left``, ``last_count``,
-       ``context_pad``, ``context_length_error``, ``tready_q``, ``first_possible_q`` and the new
-       ``cut*`` and ``pace_short`` of ``enc_ingress``; ``end_entry_q`` (28), ``pop_q``,
-       ``issue_q`` and ``arrive_q`` of the holdback; the decap idle count, ``drained_q``, its
-       clock enable and ``busy_o``
+     - 188: ``length_outer``, ``length_over``, ``length_top`` and the ``fill_*`` of the cut
+       in ``hdr_builder``; ``output_horizon``, ``output_backlog``, ``seg_left``,
+       ``last_count``, ``context_pad``, ``context_length_error``, ``tready_q``,
+       ``first_possible_q`` and the new ``cut*`` and ``pace_short`` of ``enc_ingress``;
+       ``end_entry_q`` (28), ``pop_q``, ``issue_q`` and ``arrive_q`` of the holdback; the decap
+       idle count, ``drained_q``, its clock enable and ``busy_o``
    * - New registers
-     - 55
+     - 53
    * - Registers removed
      - 69: the holdback's ``last_index_q`` (40) and ``meta_last_index_q`` (10), the parser's
        ``desc_last_index_o`` (10), 8 bits of ``length_base`` and the old ``fill_short``
    * - Cells copied, 1.1 cells removed
-     - 947 and 824 (the 69 registers among them); 1,002 cells added by the patch with the new
+     - 969 and 821 (the 69 registers among them); 1,022 cells added by the patch with the new
        registers
    * - Buffers on nets with many new loads
      - 11
    * - Nets touched by the patch
-     - 2,630, of which 743 lost their wires
+     - 2,649, of which 745 lost their wires
    * - Setup repair on the placement (new cells alone)
-     - high SS setup -310.9 ps before repair (``output_backlog[11]``), +7.4 ps after; 299
-       buffers, 748 new cells resized, 87 cones rebuilt; 1,236 nets to route
+     - high SS setup -470.0 ps before repair (``tready_q``), +8.6 ps after (+7.7 ps in the
+       repair's own figure); 287 buffers, 817 new cells resized, 110 cones rebuilt; 1,125 nets
+       to route
    * - First timing pass
-     - high SS setup +31.7 ps before repair, new nets still open; routed with no marker
+     - high SS setup +32.5 ps before repair, new nets still open; routed with no marker
    * - Second timing pass
-     - high SS setup +10.6 ps on the extracted wires, nothing to repair; hold +11.2 ps; no
-       marker
+     - high SS setup +12.9 ps on the extracted wires, +14.7 ps after the setup session (4 nets
+       routed again); hold +7.5 ps; no marker
    * - Slew and capacitance
      - no pin over its limit
    * - Final report (extracted)
-     - setup +10.6 ps (high, SS), hold +11.2 ps (FF); cells added 1,354, removed 824, resized
-       0, moved 0, nets rerouted 3,182 (sign-off's frozen check, ``make eco-fixes-frozen``
+     - setup +14.6 ps (high, SS, data endpoints), hold +7.5 ps (FF); cells added 1,333, removed 821,
+       resized 0, moved 0, nets rerouted 3,157 (sign-off's frozen check, ``make eco-fixes-frozen``
        first)
    * - Scan chains
-     - chains 6, 7, 8, 10 and 11 hold 1,052, 1,063, 1,054, 993 and 1,071 flops
+     - chains 6, 7, 8, 10 and 11 hold 1,049, 1,059, 1,059, 993 and 1,071 flops
 
-``runs/eco_fixes.png`` is the ECO layout with the 819 cells named ``eco_fix_*`` in red: the
+``runs/eco_fixes.png`` is the ECO layout with the 846 cells named ``eco_fix_*`` in red: the
 encap ingress and header builder at the west edge beside and below T0, and the holdback's control
 below the holdback banks.
 
@@ -138,3 +139,18 @@ What failed on the way
 - The first layout with that repair failed sign-off's frozen placement check: the repair placed
   its own buffers and shifted 40 release 1.1 cells by fractions of a micron. Every 1.1 cell is
   now locked in that session, and a rerun of the session moved or resized none of them.
+- The ECO signed off at commit 8ba9550 (final DEF sha256 2493a9fcbc55..., setup +13.8 ps, hold
+  +11.0 ps at sign-off) carried a rate fault of the patch. The ingress registered the builder's
+  pacing correction from ``header_valid`` and ``header_short``, so ``output_backlog`` and
+  ``output_horizon`` took off the segment that the 64-byte header estimate counts too many one
+  cycle late, and ``pace_ok`` held ``fab_in_tready`` low for a cycle at each first segment where
+  a packet has as many input as output segments. The bench's ``encap_rate_sweep``, added with
+  the mend, failed on that patch at CONTEXTS 8 and 16 (``make bench-rate-sweep``, 12 lengths
+  below full rate at each: 257 to 266 bytes in IPv4 without NAT-T and 257 and 258 with NAT-T,
+  the worst 0.857) and passed at CONTEXTS 4, where it starts at 512 bytes; with release 1.1's
+  RTL it passed at CONTEXTS 8. The builder now gives the correction a cycle ahead of its header
+  and the ingress registers that (``doc/plan.rst``, Fixes ECO of release 1.1, Outer length past
+  16 bits), and the sweep passes at 4, 8 and 16. Two hand mutants of the new lines, the
+  correction given in every cycle and the correction dropped, each fail the sweep at CONTEXTS 8
+  (scratch copies of the sources, not kept in the tree). The ECO above and the 1.3 layout were
+  made again from the new synthesis.

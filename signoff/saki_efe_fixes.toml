@@ -25,13 +25,13 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the fixes are a functional ECO on the signed-off release 1.1 layout, which the top has already placed"
 
 # ECO GOALS
-# What the patch needs (runs/eco_fixes.rst): 55 new registers and the logic copied from the
-# synthesis of the patched RTL (947 cells, the whole input logic of the registers in
+# What the patch needs (runs/eco_fixes.rst): 53 new registers and the logic copied from the
+# synthesis of the patched RTL (969 cells, the whole input logic of the registers in
 # eco/fixes.force among them), 11 buffers on nets with many new loads, and the cells of the
-# setup repair of that logic on the placement, 1,354 cells in all by the frozen check of the
-# ECO layout; the bound leaves about 6% for a further repair. No start cell may move, since
-# placement is frozen. The frozen check counted 3,182 nets with changed wires; the bound
-# leaves about 6% above that.
+# setup repair of that logic on the placement, 1,333 cells in all by the frozen check of the
+# ECO layout; the bound leaves about 8% for a further repair. No start cell may move, since
+# placement is frozen. The frozen check counted 3,157 nets with changed wires; the bound
+# leaves about 7% above that.
 [[goal]]
 figure = "cells_added"
 max = 1440
